@@ -196,6 +196,9 @@ package vtu_pkg;
   localparam logic [1:0] MAINT_SEGMENT_INVALIDATE = 2'd2;
   localparam logic [1:0] MAINT_INVALIDATE_ALL = 2'd3;
 
+  // A lookup that read a bank in or before the cycle of maint_done reaches lookup_result this many cycles later at most
+  localparam int LOOKUP_DRAIN_CYCLES = 3;
+
   typedef struct packed {
     logic [1:0] kind;
     logic [SEG_BITS-1:0] segment;
