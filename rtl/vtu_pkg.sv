@@ -20,8 +20,8 @@ package vtu_pkg;
   localparam int WAYS = 4;
   localparam int SEGMENTS = 128;
   localparam int PARK_ENTRIES = 128;
-  localparam int PARK_QUEUE_DEPTH = 24;
-  localparam int RESULT_SLOTS = 16;
+  localparam int PARK_QUEUE_DEPTH = 28;
+  localparam int RESULT_SLOTS = 8;
   localparam int RESULT_CREDITS = 8;
   localparam int COUNTERS = 12;
 
