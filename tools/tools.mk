@@ -1,0 +1,40 @@
+# Tools
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+OPENROAD_VIEWER ?= openroad
+NUM_CORES ?= 6
+
+# Layout steps run on the layout tool
+export OPENROAD_EXE := $(LAYPNR)
+
+# Synthesis call
+# $(call synthesize,FOLDER,RTL_DIR,SDC): netlist and reports into FOLDER.
+define synthesize
+	@mkdir -p $(1)
+	@echo "synthesis: $(2) with MISS_ENTRIES=$(MISS_ENTRIES) into $(1)"
+	env SYNTH_DIR=$(1) RTL_DIR=$(2) SDC_FILE=$(3) MISS_ENTRIES=$(MISS_ENTRIES) NUM_CORES=$(NUM_CORES) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(GATESYN) $(VTU_ROOT)/tools/synth.tcl >$(1)/synth.log 2>&1 \
+	  || { tail -20 $(1)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(1)/synth.log
+endef
+
+# Layout script call
+# $(call layout_script,SCRIPT,LOG): one session of the layout tool.
+define layout_script
+	$(LAYPNR) -exit $(1) >$(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
+# Tool versions
+# They go into every stamp, so a new tool redoes the stages it runs.
+TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1) $(shell $(LAYPNR) -version 2>&1 | head -1)
+
+# Content stamps
+# $(call content_stamp,STAMP,FILES,WORDS) rewrites STAMP only when the checksums of FILES or the WORDS differ
+# from those it holds. Stages depend on stamps, so they are redone when their inputs change in content, never
+# because of a date.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) | sed 's| .*/| |'; echo '$(3)'; } >$(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(notdir $(1)) changed"; fi
+endef
