@@ -1,0 +1,73 @@
+# vtu on ASAP7
+
+VTU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+VTU_BUILD ?= $(VTU_ROOT)/build/flow
+
+export DESIGN_NAME = vtu
+export DESIGN_NICKNAME = vtu
+export PLATFORM = asap7
+export WORK_HOME = $(VTU_BUILD)/orfs
+
+# Synthesis
+# The netlist comes from the synthesis script; the flow only reads it.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SYNTH_NETLIST_FILES = $(VTU_BUILD)/synth/vtu.v
+export SDC_FILE = $(VTU_ROOT)/constraints/vtu_func.sdc
+
+# Cells
+# As the platform, but the HB delay cells stay free for hold repair. Flops and clock gates keep to LVT, on the
+# rising edge and with a scan twin of the same polarity (DFFHQx4 has none). The list is an override because the
+# platform sets it after this file.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp25_ASAP7* *xp2_ASAP7* *xp75_ASAP7* \
+  INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* AOI31xp67_ASAP7* OAI31xp67_ASAP7* \
+  DFFHQx4_ASAP7* DFFL* SDFL* DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL \
+  ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
+
+# Macros
+MACROS = fakeram7_64x256 fakeram7_128x64 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+# The register files have no GDS view either.
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+# The outline is worked out by the floorplan script from the start utilization and the aspect ratio.
+export START_UTILIZATION = 52
+export DIE_ASPECT_RATIO = 0.5
+export NORTH_BAND = 44
+export PRE_FLOORPLAN_TCL = $(VTU_ROOT)/flow/floorplan.tcl
+export FOOTPRINT_TCL = $(VTU_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(VTU_ROOT)/flow/scan_swap.tcl
+export REMOVE_ABC_BUFFERS = 0
+
+# Macro placement
+export MACRO_PLACEMENT_TCL = $(VTU_ROOT)/flow/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export BANK_CHANNEL = 16
+
+# Power grid
+export PDN_TCL = $(VTU_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(VTU_ROOT)/flow/check_grid.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(VTU_ROOT)/flow/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export POST_DETAIL_PLACE_TCL = $(VTU_ROOT)/tools/report_place.tcl
+
+# Timing repair
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,87 @@
+# Physical design flow
+
+VTU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ifeq ($(origin synthesize),undefined)
+include $(VTU_ROOT)/tools/tools.mk
+endif
+
+FLOW_BUILD := $(VTU_ROOT)/build/flow
+STAMPS := $(FLOW_BUILD)/stamps
+RESULTS := $(FLOW_BUILD)/orfs/results/asap7/vtu/base
+REPORTS := $(FLOW_BUILD)/orfs/reports/asap7/vtu/base
+RTL_DIR ?= $(VTU_ROOT)/rtl
+MISS_ENTRIES ?= 8
+FUNC_SDC := $(VTU_ROOT)/constraints/vtu_func.sdc
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/vtu*.sv))
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(VTU_ROOT)/flow/config.mk \
+  VTU_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
+
+.PHONY: synth floorplan place picture check-floorplan check-floorplan-case FORCE
+synth: $(FLOW_BUILD)/1_synth.def
+floorplan: $(FLOW_BUILD)/2_floorplan.def
+place: $(FLOW_BUILD)/3_place.def
+picture: $(VTU_ROOT)/doc/images/placement.png
+
+# Write a stage's database and DEF
+# $(call save_stage,STAGE)
+define save_stage
+	cp $(RESULTS)/$(1).odb $(FLOW_BUILD)/$(1).odb
+	cp $(RESULTS)/$(1).sdc $(FLOW_BUILD)/$(1).sdc
+	ODB=$(FLOW_BUILD)/$(1).odb DEF=$(FLOW_BUILD)/$(1).def $(call layout_script,$(VTU_ROOT)/flow/write_def.tcl,$(FLOW_BUILD)/$(1).def.log)
+endef
+
+# Synthesis
+$(STAMPS)/netlist.sum: FORCE
+	$(call content_stamp,$@,$(RTL_FILES) $(VTU_ROOT)/tools/synth.tcl $(FUNC_SDC),MISS_ENTRIES=$(MISS_ENTRIES) $(TOOL_VERSIONS))
+
+$(FLOW_BUILD)/synth/vtu.v: $(STAMPS)/netlist.sum
+	$(call synthesize,$(FLOW_BUILD)/synth,$(RTL_DIR),$(FUNC_SDC))
+	cp $@ $(FLOW_BUILD)/vtu.synth.v
+
+$(STAMPS)/synth.sum: $(FLOW_BUILD)/synth/vtu.v FORCE
+	$(call content_stamp,$@,$< $(FUNC_SDC) $(VTU_ROOT)/flow/config.mk,$(TOOL_VERSIONS))
+
+$(FLOW_BUILD)/1_synth.def: $(STAMPS)/synth.sum
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(call save_stage,1_synth)
+
+# Floorplan, macros, pins, scan swap and power grid
+$(STAMPS)/floorplan.sum: $(FLOW_BUILD)/1_synth.def FORCE
+	$(call content_stamp,$@,$(STAMPS)/synth.sum $(addprefix $(VTU_ROOT)/flow/,floorplan.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl check_grid.tcl),)
+
+$(FLOW_BUILD)/2_floorplan.def: $(STAMPS)/floorplan.sum
+	$(ORFS) do-floorplan
+	$(call save_stage,2_floorplan)
+
+# Global placement, scan stitch, repair and detailed placement
+$(STAMPS)/place.sum: $(FLOW_BUILD)/2_floorplan.def FORCE
+	$(call content_stamp,$@,$(STAMPS)/floorplan.sum $(VTU_ROOT)/flow/scan_stitch.tcl $(VTU_ROOT)/tools/report_place.tcl,)
+
+$(FLOW_BUILD)/3_place.def: $(STAMPS)/place.sum
+	$(ORFS) do-place
+	$(call save_stage,3_place)
+	cp $(REPORTS)/3_place_summary.rpt $(FLOW_BUILD)/3_place.rpt
+	@head -4 $(FLOW_BUILD)/3_place.rpt
+
+# Placement picture
+$(VTU_ROOT)/doc/images/placement.png: $(FLOW_BUILD)/3_place.def $(VTU_ROOT)/flow/picture.tcl
+	mkdir -p $(dir $@)
+	DEF=$< IMAGE=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_VIEWER) -no_splash -exit $(VTU_ROOT)/flow/picture.tcl >$(FLOW_BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
+
+# Floorplan and scan check
+CHECK_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeram7_128x64.lef \
+  fakeregfile_128x64.lef)
+check-floorplan: $(FLOW_BUILD)/3_place.def
+	python3 $(VTU_ROOT)/flow/check_floorplan.py --config $(VTU_ROOT)/flow/config.mk \
+	  --floorplan $(FLOW_BUILD)/2_floorplan.def --placed $< --lef $(CHECK_LEFS)
+
+# Show the check failing on a bad floorplan
+BAD_FLOORPLAN := $(VTU_ROOT)/tests/cases/floorplan_bad
+check-floorplan-case:
+	@if python3 $(VTU_ROOT)/flow/check_floorplan.py --config $(BAD_FLOORPLAN)/settings.mk \
+	  --floorplan $(BAD_FLOORPLAN)/layout.def --placed $(BAD_FLOORPLAN)/layout.def --lef $(CHECK_LEFS); then \
+	  echo "check-floorplan-case: the check passed a bad floorplan"; exit 1; \
+	else echo "check-floorplan-case: the check failed on the bad floorplan, as it must"; fi

@@ -1,0 +1,32 @@
+# Power grid
+
+# Connect supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# Rails on M1 and M2, sparse vertical M5 straps, horizontal M8 and vertical M9, each strap layer crossing the one
+# above it. The M9 straps are the block's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.2
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+
+# Join the core layers
+# The via stacks up to M8 and the M8 to M9 vias need wider cut pitches than the defaults, which break the
+# spacing rules of V6 and V8.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAM grids
+# The SRAM supply pins run on M4 across each macro; M5 straps cross them and reach M8 above.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_.* fakeregfile_.*} -halo {2 2 2 2}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.6
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078

@@ -1,0 +1,15 @@
+# Placement picture
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+foreach macro {fakeram7_64x256 fakeram7_128x64 fakeregfile_128x64} { read_lef $platform/lef/$macro.lef }
+read_def $::env(DEF)
+
+# Draw cells and macros over a plain background
+# The power straps would hide the cells, so only the pins and the instances are shown.
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad} {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -width 1600 {*}$options $::env(IMAGE)

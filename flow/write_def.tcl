@@ -1,0 +1,4 @@
+# Stage DEF
+
+read_db $::env(ODB)
+write_def $::env(DEF)
