@@ -1,0 +1,156 @@
+Design review
+=============
+
+The implementation plan was reviewed before any design work by reviewers who
+had no part in it. They worked concrete cases through it and reported faults
+R1 to R12. A second reading of the plan found R13 to R18. The plan and the
+specification were corrected for every finding. The last column names the
+flow run or testbench run (``+test=NAME``) that covers the row. The
+testbench runs named here pass in two-state simulation of the RTL, with seed 1
+and the 941 ps clock. A row says "not yet covered" until a run covers it, and
+the run meant to cover it is then named in brackets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 33 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A cold cache with a 4 KiB stride misses on four lanes a cycle, but the
+       park buffer takes one element a cycle, so elements are lost.
+     - high
+     - Park write queue of 28 places (7 per lane), reserved at issue and
+       returned by hits. A stream that misses on few pages runs at one
+       element a cycle, one with a new page per element at about
+       ``MISS_ENTRIES`` / (15 + agent time).
+     - ``full``: 0.991 elements a cycle on a cold stream with a new
+       page every four elements, 0.500 with a new page every element
+   * - R2
+     - After a page invalidate, new misses on the page merge into the old
+       filled entry and take the stale frame. A fill fault left matchable
+       answers every later miss.
+     - high
+     - Matchable bit per entry, cleared when the fill window closes, by a
+       matching invalidate or segment write, and by a fill fault.
+     - ``invalidate_replay``
+   * - R3
+     - A long put keeps its old segment copy after software removes put
+       permission, or changes the page size under a waiting miss.
+     - high
+     - The segment write drains the unit, then writes the entry and
+       reloads the copy (see R14). Tags and entries hold the page size.
+     - ``segment_write``
+   * - R4
+     - A core reset alone loses credits, forgets an accepted invalidate and
+       the segment table without a sign to software.
+     - high
+     - ``rst_n`` is shared with the transaction pipeline, credits restart at
+       8, reset notice, late fills dropped, sticky status bit.
+     - ``core_reset``
+   * - R5
+     - An APB reset during a segment write lets the next command take the
+       old acknowledge.
+     - high
+     - The core finishes every command, and the APB side waits for busy and
+       acknowledge low after its reset.
+     - ``apb_reset``
+   * - R6
+     - Lanes of one group in one bank are found at cycle 3, after issue, and
+       nothing holds the losers. Fills take ports that lookups were granted.
+     - high
+     - The arbiter keeps losing lanes and holds issue and stages 1 and 2.
+       Maintenance goes through the same arbiter, ahead of lookups.
+     - ``conflicts``
+   * - R7
+     - With ``miss_ready`` registered, a transferred miss request is offered
+       again in the next cycle and taken twice.
+     - medium
+     - ``miss_ready`` enables the miss output register directly, the only
+       unregistered port path.
+     - ``miss_ready`` (ready toggling every cycle and random ready)
+   * - R8
+     - A 16-element strided descriptor and an 8-element indexed get miss the
+       stated latency and rate as first defined.
+     - medium
+     - Latency counted per group from the cycle before issue. Indexed rate
+       4\ *n*/(*n* + 4) as its own figure.
+     - ``workload``: 4.000 elements a cycle, indexed 3.779 (*n* = 64),
+       latency 8 cycles
+   * - R9
+     - Adding the clock insertion delay to the output budgets makes the miss
+       and fill outputs 37 ps late.
+     - medium
+     - None needed, since budgets count from the mean arrival at the port
+       registers. The clock pin moved to the middle of the south edge.
+     - not yet covered (clock report after clock tree synthesis)
+   * - R10
+     - 2,546 SRAM input pins need hold repair at FF, and banning every
+       fractional drive bars the HB hold cells.
+     - medium
+     - SRAM clocks about 60 ps ahead of their launching registers. HB cells
+       allowed.
+     - not yet covered (first routed run)
+   * - R11
+     - Two 46.8 um macros and the north band fill the core height, and the
+       bank channels are too narrow for their logic.
+     - medium
+     - 16 um channels, an outline from the synthesized area, at least 44 um
+       of rows in the north band.
+     - r02: floorplan check passes, north band 57.5 um
+   * - R12
+     - M6 and M8 straps are both horizontal and never cross, so they are
+       not joined.
+     - note
+     - Straps alternate in direction (M5 vertical, M8 horizontal, M9
+       vertical) and join where they cross.
+     - not yet covered (sign-off grid and IR checks)
+   * - R13
+     - A fill arrives while the four misses it answers wait in the park
+       write queue behind twelve other elements. The entry's list is empty,
+       so it frees and is reused for another page before they are written.
+     - high
+     - Each entry counts its elements from the probe until they replay,
+       queue included, and frees only at zero and not matchable. The
+       invalidate drain uses the same count.
+     - ``full``, ``model_cases``
+   * - R14
+     - A segment write completes while misses of the segment are pending,
+       and their fills, which carry no page size, reach elements checked
+       under the new page size.
+     - high
+     - A segment write stops issue, waits until every issued element has
+       left, then writes the entry, invalidates the segment and resumes.
+     - ``segment_write``
+   * - R15
+     - An unaligned element crosses a page boundary and is translated with
+       the first page only.
+     - high
+     - New status ``ALIGNMENT`` (code 6). Aligned elements of at most 8
+       bytes never cross a 4 KiB page.
+     - ``errors``
+   * - R16
+     - Holding back a second invalidate with ``fill_ready`` stops the fills
+       that the first one's drain waits for, and the channels deadlock.
+     - high
+     - The agent has at most one unacknowledged invalidate. ``fill_ready``
+       never waits for an acknowledgement. An agent invalidate that meets a
+       software invalidate waits in a register.
+     - ``miss_ready``, ``model_cases``
+   * - R17
+     - After a core reset, a late fill for an old miss matches a new miss on
+       the same page and gives a stale translation.
+     - high
+     - The agent answers the reset notice after its last old fill. Until the
+       answer the unit drops every fill and keeps ``req_ready`` low.
+     - ``core_reset``
+   * - R18
+     - An asynchronous reset assertion reaches the inputs of synchronously
+       reset flops inside their setup window.
+     - medium
+     - Assertion and release both pass a two-flop synchronizer without
+       asynchronous clear. Reset pulses last at least three cycles.
+     - not yet covered
