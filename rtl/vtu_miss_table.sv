@@ -10,7 +10,9 @@ module vtu_miss_table
   input  logic core_reset_n,
   input  logic scan_en,
 
+  // verilator lint_off UNUSEDSIGNAL
   input  group_result_t lookup_result,
+  // verilator lint_on UNUSEDSIGNAL
 
   input  logic reprobe_valid,
   input  logic [SEG_BITS+2+VPN_BITS-1:0] reprobe_key,
@@ -198,6 +200,10 @@ module vtu_miss_table
   logic [4:0][MISS_ENTRIES-1:0] rank_entry;
   page_key_t [POOL-1:0] pool_key;
   logic [MISS_ENTRIES-1:0] in_pool;
+  logic [2:0] pool_places;
+  logic [POOL-1:0] bank_candidate;
+  logic [POOL-1:0] bank_spare;
+  logic first_spare;
   logic [MISS_ENTRIES-1:0] refill_candidates;
   logic [POOL-1:0][MISS_ENTRIES-1:0] refill;
 
@@ -423,7 +429,7 @@ module vtu_miss_table
   // New misses stay behind waiting unassigned elements, so the unassigned list is served oldest first.
   always_comb begin
     for (int i = 0; i < PROBES; i++) begin
-      allowed[i] = (rank[i] < pool_count) & (leader[i][0] | ~unassigned_pending);
+      allowed[i] = (rank[i] < pool_places) & (leader[i][0] | ~unassigned_pending);
       allocates[i] = first[i] & ~matched[i] & allowed[i];
       unassigned[i] = candidate[i] & ~matched[i] & ~allowed[i];
       if (!candidate[i])
@@ -554,7 +560,31 @@ module vtu_miss_table
     end
   end
 
-  assign pool_count = 3'($countones(pool_valid));
+  assign pool_places = 3'($countones(pool_valid));
+
+  // Offer the park the places that a re-probe started now will find
+  // A re-probe reaches the probe two cycles after it starts. By then an empty place whose bank has a free
+  // entry is refilled, and so is the place that the re-probe in the probe now takes (the lowest valid one)
+  // when its bank has a second free entry. The park subtracts the re-probes in flight.
+  always_comb begin
+    for (int p = 0; p < POOL; p++) begin
+      bank_candidate[p] = 1'b0;
+      bank_spare[p] = 1'b0;
+      for (int e = 0; e < MISS_ENTRIES; e++) begin
+        if (e % POOL == p) begin
+          bank_candidate[p] = bank_candidate[p] | refill_candidates[e];
+          bank_spare[p] = bank_spare[p] | (refill_candidates[e] & ~pool_entry[p][e]);
+        end
+      end
+    end
+    first_spare = 1'b0;
+    for (int p = POOL - 1; p >= 0; p--) begin
+      if (pool_valid[p])
+        first_spare = bank_spare[p];
+    end
+  end
+
+  assign pool_count = 3'($countones(pool_valid | bank_candidate)) + 3'(reprobe_valid & first_spare);
 
   // Release an entry whose elements have all replayed
   always_comb begin

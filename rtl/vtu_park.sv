@@ -18,7 +18,9 @@ module vtu_park
   output logic park_allow,
   output logic replay_lane_req,
 
+  // verilator lint_off UNUSEDSIGNAL
   input  group_result_t lookup_result,
+  // verilator lint_on UNUSEDSIGNAL
 
   input  logic [LANES-1:0] probe_valid,
   input  logic [LANES-1:0][$clog2(MISS_ENTRIES+1)-1:0] probe_list,
@@ -71,9 +73,12 @@ module vtu_park
   logic [LANES-1:0] lane_miss;
   logic [LANES-1:0] lane_return;
   element_t [LANES-1:0] lane_element;
-  logic [LANES-1:0] head_ready;
+  logic [LANES-1:0][POINTER_BITS-1:0] read_next;
+  logic [LANES-1:0] head_ready_next;
+  logic [LANES-1:0] pop_choice;
   logic [LANES-1:0] pop_lane;
   logic [1:0] pop_pointer;
+  logic [1:0] pop_pointer_next;
   logic pop;
 
   // Park write stage
@@ -137,7 +142,9 @@ module vtu_park
   logic [ADDRESS_BITS-1:0] reprobe_address_read;
   logic [ADDRESS_BITS-1:0] reprobe_address_probe;
   logic [ADDRESS_BITS-1:0] reprobe_address_link;
+  // verilator lint_off UNUSEDSIGNAL
   logic [63:0] reprobe_word;
+  // verilator lint_on UNUSEDSIGNAL
 
   // Reservations
   logic [PARK_COUNT_BITS-1:0] park_spare;
@@ -215,18 +222,44 @@ module vtu_park
       end
     end
 
-    assign head_ready[k] = (queue_count[k] != '0) & queue_known[k][queue_read[k]];
+    // Find whether the next cycle's head has its probe decision
+    // A place that holds its decision also holds an element, so the count needs no test here.
+    assign read_next[k] = (pop_lane[k] && queue_read[k] == POINTER_BITS'(LANE_QUEUE_DEPTH - 1)) ? '0
+                          : queue_read[k] + POINTER_BITS'(pop_lane[k]);
+    assign head_ready_next[k] = (probe_valid[k] & (pending_place[k] == read_next[k])) | queue_known[k][read_next[k]];
   end
 
-  // Pop one queue head a cycle, round robin over the lanes
+  // Choose the next cycle's popping lane, round robin over the lanes
+  // The choice is registered because it selects every bit of the park word, and a choice made in the
+  // same cycle as the pop left too little of the cycle for that fan-out.
   always_comb begin
-    pop_lane = '0;
+    pop_pointer_next = pop_pointer;
+    for (int k = 0; k < LANES; k++) begin
+      if (pop_lane[k])
+        pop_pointer_next = 2'(k + 1);
+    end
+    pop_choice = '0;
     for (int j = LANES - 1; j >= 0; j--) begin
-      if (head_ready[(32'(pop_pointer) + j) % LANES]) begin
-        pop_lane = '0;
-        pop_lane[(32'(pop_pointer) + j) % LANES] = 1'b1;
+      if (head_ready_next[(32'(pop_pointer_next) + j) % LANES]) begin
+        pop_choice = '0;
+        pop_choice[(32'(pop_pointer_next) + j) % LANES] = 1'b1;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      pop_lane <= '0;
+      pop_pointer <= '0;
+    end
+    else begin
+      pop_lane <= pop_choice;
+      pop_pointer <= pop_pointer_next;
+    end
+  end
+
+  // Pop the chosen queue head
+  always_comb begin
     pop = |pop_lane;
     pop_element = '0;
     pop_list = '0;
@@ -234,17 +267,6 @@ module vtu_park
       if (pop_lane[k]) begin
         pop_element = pop_element | queue_element[k][queue_read[k]];
         pop_list = pop_list | queue_list[k][queue_read[k]];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!core_reset_n)
-      pop_pointer <= '0;
-    else if (pop) begin
-      for (int k = 0; k < LANES; k++) begin
-        if (pop_lane[k])
-          pop_pointer <= 2'(k + 1);
       end
     end
   end

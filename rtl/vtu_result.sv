@@ -47,6 +47,7 @@ module vtu_result
   logic credit_return;
   logic slot_allow;
   logic [SLOT_BITS-1:0] wait_pointer;
+  logic [SLOT_BITS-1:0] offered_slot;
 
   // Piece decode
   logic [LANES-1:0] piece_lanes;
@@ -110,11 +111,11 @@ module vtu_result
       piece_data[k].address = lookup_result.lane[k].address;
     end
     for (int s = 0; s < RESULT_SLOTS; s++)
-      piece_slot[s] = lookup_result.valid & (lookup_result.slot == SLOT_BITS'(s));
+      piece_slot[s] = lookup_result.valid & (lookup_result.slot == 4'(s));
   end
 
   assign piece_any = |piece_lanes;
-  assign piece_slot_stored = |(slot_lanes[lookup_result.slot]);
+  assign piece_slot_stored = |(slot_lanes[lookup_result.slot[SLOT_BITS-1:0]]);
 
   // Pick a waiting slot, round robin from the pointer
   always_comb begin
@@ -198,7 +199,7 @@ module vtu_result
       end
     end
     issue_onehot = '0;
-    issue_onehot[issue_slot] = 1'b1;
+    issue_onehot[offered_slot] = 1'b1;
   end
 
   // Slot transitions
@@ -321,7 +322,7 @@ module vtu_result
       replay_reserved <= '0;
       slot_allow <= 1'b0;
       replay_allow <= 1'b0;
-      issue_slot <= '0;
+      offered_slot <= '0;
     end
     else begin
       free_count <= free_count_next;
@@ -329,16 +330,17 @@ module vtu_result
       slot_allow <= allow_next;
       if (issue_fire) begin
         replay_allow <= ~spare_fired[COUNT_BITS] & (spare_fired >= (COUNT_BITS + 1)'(32'(allow_fired) + 32'd1));
-        issue_slot <= lowest_fired;
+        offered_slot <= lowest_fired;
       end
       else begin
         replay_allow <= ~spare_base[COUNT_BITS] & (spare_base >= (COUNT_BITS + 1)'(32'(allow_base) + 32'd1));
-        issue_slot <= lowest_base;
+        offered_slot <= lowest_base;
       end
     end
   end
 
   assign issue_allow = slot_allow & park_allow;
+  assign issue_slot = 4'(offered_slot);
 
   // Count credits
   always_ff @(posedge clk) begin
