@@ -9,6 +9,8 @@ THREADS ?= 8
 -include tools/tools.mk
 -include flow/flow.mk
 -include model/model.mk
+-include tools/equiv.mk
+-include checks/checks.mk
 
 .PHONY: help test bench early signoff
 
@@ -21,3 +23,15 @@ help:
 # Run the testbench through the sign-off command
 bench:
 	signoff run signoff/vtu.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# Checks that CI runs on every landing, in order, stopping at the first failure
+test:
+	signoff run signoff/vtu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j 6
+	$(MAKE) place
+	$(MAKE) check-place
+	$(MAKE) equiv
+	signoff run signoff/vtu.toml --early $(BUILD)/flow/3_place.def --out $(BUILD)/signoff/early
+	$(MAKE) check-floorplan check-floorplan-case
+	$(MAKE) check-reset-state check-reset-state-case
+	$(MAKE) check-utilization check-slvt check-cells check-scan
+	$(MAKE) check-place-case check-utilization-case check-slvt-case check-cells-case check-scan-case

@@ -1,0 +1,124 @@
+# Own checks
+
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ifeq ($(origin layout_check),undefined)
+include $(CHECKS_ROOT)/tools/checks.mk
+endif
+
+CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
+CHECKS_FLOW := $(CHECKS_ROOT)/build/flow
+CASES := $(CHECKS_ROOT)/tests/cases
+CHECK_CELL_LEFS := $(addprefix $(ASAP7)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeram7_128x64.lef fakeregfile_128x64.lef)
+CHECK_MACRO_MODELS := $(addprefix $(CHECKS_ROOT)/tb/macros/,fakeram7_64x256.v fakeram7_128x64.v fakeregfile_128x64.v)
+CHECK_RTL := $(addprefix $(CHECKS_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(CHECKS_ROOT)/design.json'))['files']))"))
+CHECK_PLACED := $(CHECKS_FLOW)/3_place.odb
+
+# Latest layouts
+# The placed design is the last stage that CI builds. The clock tree and routing follow outside CI.
+CHECK_LAYOUT ?= $(lastword $(wildcard $(addprefix $(CHECKS_FLOW)/,3_place.def 4_cts.def 5_route.def 6_final.def)))
+SCAN_ODB ?= $(lastword $(wildcard $(addprefix $(CHECKS_FLOW)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+
+.PHONY: checks checks-cases check-place check-place-case check-utilization check-utilization-case check-slvt \
+  check-slvt-case check-cells check-cells-case check-scan check-scan-case check-reset-state \
+  check-reset-state-case check-port-clock check-port-clock-case
+
+checks: check-place check-utilization check-slvt check-cells check-scan check-reset-state
+checks-cases: check-place-case check-utilization-case check-slvt-case check-cells-case check-scan-case \
+  check-reset-state-case
+
+# Show that a check fails on its bad input
+# $(call expect_failure,NAME,COMMAND): the check must end with its own FAIL line, so that a crash or a missing
+# file does not count as the failure that is looked for.
+define expect_failure
+	@echo "$(1): running the check on its bad input"
+	@mkdir -p $(CHECKS_BUILD)/cases
+	@if ( $(2) ) >$(CHECKS_BUILD)/cases/$(1).log 2>&1; then \
+	  tail -20 $(CHECKS_BUILD)/cases/$(1).log; echo "FAIL $(1): the check passed a bad input"; exit 1; \
+	elif grep -q '^FAIL ' $(CHECKS_BUILD)/cases/$(1).log; then \
+	  tail -8 $(CHECKS_BUILD)/cases/$(1).log; echo "PASS $(1): the check failed on its bad input, as it must"; \
+	else tail -20 $(CHECKS_BUILD)/cases/$(1).log; echo "FAIL $(1): the check did not reach a verdict"; exit 1; fi
+endef
+
+# Placement: constraints of each mode, macros, cell legality and supplies
+check-place:
+	@echo "check-place: $(CHECK_PLACED)"
+	@$(call layout_check,$(CHECKS_ROOT)/checks/constraint_check.tcl,$(CHECKS_BUILD)/place/func.log,\
+	  LIB_FILES='$(CHECK_LIBERTY)' ODB=$(CHECK_PLACED) SDC=$(CHECKS_ROOT)/constraints/vtu_func.sdc \
+	  SCAN_CUT=1 REPORT_DIR=$(CHECKS_BUILD)/place)
+	@$(call layout_check,$(CHECKS_ROOT)/checks/constraint_check.tcl,$(CHECKS_BUILD)/place/shift.log,\
+	  LIB_FILES='$(CHECK_LIBERTY)' ODB=$(CHECK_PLACED) SDC=$(CHECKS_ROOT)/constraints/vtu_shift.sdc \
+	  SCAN_CUT=0 REPORT_DIR=$(CHECKS_BUILD)/place)
+	@$(call layout_check,$(CHECKS_ROOT)/checks/place_checks.tcl,$(CHECKS_BUILD)/place/layout.log,ODB=$(CHECK_PLACED))
+
+check-place-case:
+	$(call expect_failure,check-place-case-constraints,$(call layout_check,$(CHECKS_ROOT)/checks/constraint_check.tcl,\
+	  $(CHECKS_BUILD)/place_case/constraints.log,LIB_FILES='$(CHECK_LIBERTY)' ODB=$(CHECK_PLACED) \
+	  SDC=$(CASES)/constraints_bad/vtu_func.sdc SCAN_CUT=1 REPORT_DIR=$(CHECKS_BUILD)/place_case))
+	@mkdir -p $(CHECKS_BUILD)/place_case
+	@ODB=$(CHECK_PLACED) DAMAGED=$(CHECKS_BUILD)/place_case/damaged.odb \
+	  $(LAYPNR) -exit $(CASES)/place_bad/damage.tcl >$(CHECKS_BUILD)/place_case/damage.log 2>&1
+	$(call expect_failure,check-place-case-layout,$(call layout_check,$(CHECKS_ROOT)/checks/place_checks.tcl,\
+	  $(CHECKS_BUILD)/place_case/layout.log,ODB=$(CHECKS_BUILD)/place_case/damaged.odb))
+
+# Start utilization
+check-utilization:
+	python3 $(CHECKS_ROOT)/checks/start_utilization.py $(CHECKS_FLOW)/2_floorplan.def --lef $(CHECK_CELL_LEFS)
+
+check-utilization-case:
+	$(call expect_failure,check-utilization-case,python3 $(CHECKS_ROOT)/checks/start_utilization.py \
+	  $(CASES)/utilization_bad/floorplan.def --lef $(CHECK_CELL_LEFS))
+
+# SLVT share
+check-slvt:
+	python3 $(CHECKS_ROOT)/checks/slvt_share.py $(or $(CHECK_LAYOUT),$(CHECKS_FLOW)/3_place.def)
+
+check-slvt-case:
+	$(call expect_failure,check-slvt-case,python3 $(CHECKS_ROOT)/checks/slvt_share.py $(CASES)/slvt_bad/layout.def)
+
+# Placed cells
+check-cells:
+	python3 $(CHECKS_ROOT)/checks/placed_cells.py $(CHECKS_FLOW)/3_place.def
+
+check-cells-case:
+	@mkdir -p $(CHECKS_BUILD)
+	python3 $(CASES)/cells_bad/many_cells.py $(CHECKS_BUILD)/many_cells.def
+	$(call expect_failure,check-cells-case,python3 $(CHECKS_ROOT)/checks/placed_cells.py $(CHECKS_BUILD)/many_cells.def)
+
+# Scan shift through every chain of the stitched netlist
+check-scan: $(CELL_MODELS)/done
+	@echo "check-scan: chains of $(or $(SCAN_ODB),no stitched database)"
+	$(call layout_netlist,$(or $(SCAN_ODB),$(CHECK_PLACED)),$(CHECKS_BUILD)/scan/vtu.v)
+	@$(call simulate,$(CHECKS_BUILD)/scan/shift.log,-nospecify $(CHECKS_BUILD)/scan/vtu.v \
+	  $(addprefix -v ,$(wildcard $(CELL_MODELS)/*.v) $(CHECK_MACRO_MODELS)) $(CHECKS_ROOT)/checks/scan_shift_tb.sv \
+	  --top scan_shift_tb +scan_flops=$$(grep -c '^ *SDFH' $(CHECKS_BUILD)/scan/vtu.v))
+
+check-scan-case: $(CELL_MODELS)/done
+	$(call expect_failure,check-scan-case,$(call simulate,$(CHECKS_BUILD)/scan_case/shift.log,-nospecify \
+	  $(CASES)/scan_bad/vtu.v $(addprefix -v ,$(wildcard $(CELL_MODELS)/*.v)) $(CHECKS_ROOT)/checks/scan_shift_tb.sv \
+	  --top scan_shift_tb +scan_flops=32))
+
+# Control outputs after reset, in four states
+check-reset-state:
+	@$(call simulate,$(CHECKS_BUILD)/reset_state/sim.log,$(CHECK_RTL) $(CHECK_MACRO_MODELS) \
+	  -v $(ASAP7)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CHECKS_ROOT)/checks/reset_state_tb.sv \
+	  --top reset_state_tb --seed 1)
+
+check-reset-state-case:
+	$(call expect_failure,check-reset-state-case,$(call simulate,$(CHECKS_BUILD)/reset_state_case/sim.log,\
+	  $(CASES)/reset_state_bad/vtu.sv $(CHECKS_ROOT)/checks/reset_state_tb.sv --top reset_state_tb --seed 1))
+
+# Port flop clock arrival, once a clock tree exists
+check-port-clock:
+	@test -f $(CHECKS_FLOW)/4_cts.odb || { echo "FAIL check-port-clock: not run, there is no $(CHECKS_FLOW)/4_cts.odb yet"; exit 1; }
+	@$(call layout_check,$(CHECKS_ROOT)/checks/port_clock_skew.tcl,$(CHECKS_BUILD)/port_clock/skew.log,\
+	  LIB_FILES='$(CHECK_LIBERTY)' ODB=$(CHECKS_FLOW)/4_cts.odb SDC=$(CHECKS_FLOW)/4_cts.sdc PLATFORM_DIR=$(ASAP7))
+
+check-port-clock-case:
+	@test -f $(CHECKS_FLOW)/4_cts.odb || { echo "FAIL check-port-clock-case: not run, there is no $(CHECKS_FLOW)/4_cts.odb yet"; exit 1; }
+	@mkdir -p $(CHECKS_BUILD)/port_clock_case
+	@ODB=$(CHECKS_FLOW)/4_cts.odb DAMAGED=$(CHECKS_BUILD)/port_clock_case/late.odb \
+	  $(LAYPNR) -exit $(CASES)/port_clock_bad/late_flop.tcl >$(CHECKS_BUILD)/port_clock_case/late.log 2>&1
+	$(call expect_failure,check-port-clock-case,$(call layout_check,$(CHECKS_ROOT)/checks/port_clock_skew.tcl,\
+	  $(CHECKS_BUILD)/port_clock_case/skew.log,LIB_FILES='$(CHECK_LIBERTY)' \
+	  ODB=$(CHECKS_BUILD)/port_clock_case/late.odb SDC=$(CHECKS_FLOW)/4_cts.sdc PLATFORM_DIR=$(ASAP7)))
