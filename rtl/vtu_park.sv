@@ -73,7 +73,8 @@ module vtu_park
   logic [LANES-1:0] lane_miss;
   logic [LANES-1:0] lane_return;
   element_t [LANES-1:0] lane_element;
-  logic [LANES-1:0][POINTER_BITS-1:0] read_next;
+  logic [LANES-1:0][LANE_QUEUE_DEPTH-1:0] place_ready;
+  logic [LANES-1:0][LANE_QUEUE_DEPTH-1:0] place_ready_after;
   logic [LANES-1:0] head_ready_next;
   logic [LANES-1:0] pop_choice;
   logic [LANES-1:0] pop_lane;
@@ -223,10 +224,14 @@ module vtu_park
     end
 
     // Find whether the next cycle's head has its probe decision
+    // The place after the head is looked up beside the head, and the registered choice picks one of the two.
     // A place that holds its decision also holds an element, so the count needs no test here.
-    assign read_next[k] = (pop_lane[k] && queue_read[k] == POINTER_BITS'(LANE_QUEUE_DEPTH - 1)) ? '0
-                          : queue_read[k] + POINTER_BITS'(pop_lane[k]);
-    assign head_ready_next[k] = (probe_valid[k] & (pending_place[k] == read_next[k])) | queue_known[k][read_next[k]];
+    for (genvar i = 0; i < LANE_QUEUE_DEPTH; i++) begin : g_ready
+      assign place_ready[k][i] = (probe_valid[k] & (pending_place[k] == POINTER_BITS'(i))) | queue_known[k][i];
+      assign place_ready_after[k][i] = place_ready[k][(i + 1) % LANE_QUEUE_DEPTH];
+    end
+
+    assign head_ready_next[k] = pop_lane[k] ? place_ready_after[k][queue_read[k]] : place_ready[k][queue_read[k]];
   end
 
   // Choose the next cycle's popping lane, round robin over the lanes

@@ -296,8 +296,9 @@ module vtu_req_in
     stride <= candidate.indexed ? 32'd0 : candidate.stride;
   end
 
-  // Select the loaded descriptor before the issue is known, as the fields do not matter when nothing loads
-  // Count a group that leaves elements behind as four, three, or one after a split beat
+  // Load a descriptor or count the issued group
+  // The load is chosen before the issue is known, since the fields do not matter when nothing loads. A group
+  // that leaves elements behind holds four, three, or one after a split beat.
   always_ff @(posedge running_clock) begin
     if (final_group) begin
       tag <= candidate.tag_base;
@@ -314,7 +315,8 @@ module vtu_req_in
     end
   end
 
-  // Keep the offset of an indexed descriptor, whose elements add their indices to it
+  // Advance the offset of a strided descriptor
+  // An indexed descriptor keeps its offset, to which its elements add their indices, so its gate stays closed.
   always_ff @(posedge offset_clock) begin
     if (final_group)
       offset <= candidate.offset;

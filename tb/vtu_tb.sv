@@ -13,7 +13,7 @@ module vtu_tb;
 
   localparam longint STALL_LIMIT = 20000;
 
-  // Request item sources and agent modes
+  // Fill item sources and miss_ready modes
   localparam int SOURCE_REPLY = 0;
   localparam int SOURCE_INVALIDATE = 1;
   localparam int SOURCE_ANSWER = 2;
@@ -128,6 +128,7 @@ module vtu_tb;
     bit superseded;
     bit held;
     longint cycle;
+    int entry;
   } miss_record_t;
 
   typedef struct {
@@ -162,6 +163,7 @@ module vtu_tb;
   int acks;
   int invalidates_sent;
   int requests_for[longint unsigned];
+  int request_entries[$];
   bit manual_page[longint unsigned];
   bit forbidden_segment[SEGMENTS];
   longint unsigned recent_keys[$];
@@ -243,11 +245,11 @@ module vtu_tb;
   endfunction
 
   function automatic string state_text();
-    return $sformatf({"; %0d requests queued, %0d elements outstanding, %0d miss requests at the agent, ",
-                      "%0d fills queued, invalidate %s, notice %s%s"},
-                     request_queue.size(), model.outstanding_elements(), agent_requests.size(), fill_schedule.size(),
-                     pick(invalidate_unacked, "unacknowledged", "none"), pick(notice_pending, "pending", "answered"),
-                     model.outstanding_text());
+    return {$sformatf("; %0d requests queued, %0d elements outstanding, %0d miss requests at the agent, ",
+                      request_queue.size(), model.outstanding_elements(), agent_requests.size()),
+            $sformatf("%0d fills queued, invalidate %s, notice %s%s", fill_schedule.size(),
+                      pick(invalidate_unacked, "unacknowledged", "none"), pick(notice_pending, "pending", "answered"),
+                      model.outstanding_text())};
   endfunction
 
   // Control outputs must be known once the first reset has acted
@@ -471,7 +473,9 @@ module vtu_tb;
     record.key = key;
     record.superseded = 0;
     record.cycle = cycle;
+    record.entry = message.entry;
     record.held = manual_page.exists(key);
+    request_entries.push_back(message.entry);
     agent_requests.push_back(record);
     if (agent_requests.size() > most_requests)
       most_requests = agent_requests.size();
@@ -1019,13 +1023,14 @@ module vtu_tb;
     apb_run(op);
   endtask
 
-  task automatic check_segment(int handle, segment_t expected);
+  // A segment never written holds whatever its SRAM word held, so only its valid flop is checked
+  task automatic check_segment(int handle, segment_t expected, bit written = 1);
     apb_op op;
     logic [31:0] status;
     op = new(OP_SEGMENT_READ);
     op.handle = handle;
     apb_run(op);
-    if (op.entry != expected)
+    if (written && op.entry != expected)
       fail($sformatf("segment %0d reads %h, expected %h", handle, op.entry, expected));
     apb_read(REG_STATUS, status);
     if (status[1] != model.current_segment(handle).valid)
@@ -1375,6 +1380,11 @@ module vtu_tb;
     real hit_rate;
     real indexed_rate;
     measure_window window;
+    logic [31:0] hits_before;
+    logic [31:0] hits_after;
+    logic [31:0] requests_before;
+    logic [31:0] requests_after;
+    longint model_requests;
     load_standard_segments();
 
     note("warming the cache");
@@ -1383,6 +1393,10 @@ module vtu_tb;
     send_strided(1, 0, 4096, 256, 3, 0);
     send_strided(2, 0, 65536, 64, 3, 0);
     wait_drained(40000, "warm-up");
+    wait_cycles(50);
+    apb_counter(CNT_HIT_ELEMENTS, hits_before);
+    apb_counter(CNT_MISS_REQUESTS, requests_before);
+    model_requests = model.miss_requests;
 
     note("steady strided stream");
     $display("FIGURE steady_start_ns %0d", $rtoi($realtime));
@@ -1404,6 +1418,20 @@ module vtu_tb;
     note($sformatf("steady stream: %0d elements from cycle %0d to %0d", window.elements, window.first_result,
                    window.last_result));
     $display("FIGURE hit_elements_per_cycle %0.3f", hit_rate);
+
+    // No miss in the steady stream
+    wait_cycles(50);
+    apb_counter(CNT_HIT_ELEMENTS, hits_after);
+    apb_counter(CNT_MISS_REQUESTS, requests_after);
+    if (model.miss_requests != model_requests)
+      fail($sformatf("steady stream sent %0d miss requests, expected none", model.miss_requests - model_requests));
+    if (requests_after != requests_before)
+      fail($sformatf("miss request counter rose by %0d over the steady stream, expected 0",
+                     requests_after - requests_before));
+    if (longint'(hits_after - hits_before) != window.elements)
+      fail($sformatf("hit counter rose by %0d over the steady stream, expected %0d", hits_after - hits_before,
+                     window.elements));
+    note($sformatf("steady stream: %0d hits, no miss request", hits_after - hits_before));
 
     note("indexed stream");
     for (int d = 0; d < 16; d++) begin
@@ -1720,6 +1748,8 @@ module vtu_tb;
 
   task automatic run_errors();
     segment_t bounded;
+    segment_t twin_high;
+    segment_t twin_low;
     longint unsigned page;
     logic [31:0] indices[$];
     load_standard_segments();
@@ -1812,6 +1842,44 @@ module vtu_tb;
     send(stim.strided_item(stim.make_fields(14, 64'h0, 8, 0, 16'h4030, 3, 0, 0)));
     send(stim.strided_item(stim.make_fields(10, 64'h200, 8, 5, 16'h4040, 3, 0, 0)));
     wait_drained(5000, "mixed and zero-count");
+
+    note("segments 64 to 127 back to back with their twins 0 to 63");
+    twin_high = stim.make_segment(57'h0047_0000_0000, 40'h00_0001_0000, 24'h777, 2'b11, PAGE_4K);
+    twin_low = stim.make_segment(57'h0048_0000_0000, 40'h00_0001_0000, 24'h888, 2'b11, PAGE_4K);
+    apb_segment_write(72, twin_high);
+    apb_segment_write(8, twin_low);
+    apb_segment_write(8, twin_low, 0);
+    forbidden_segment[8] = 1;
+    forbidden_segment[65] = 1;
+    forbidden_segment[127] = 1;
+    forbidden_segment[63] = 1;
+    check_segment(72, twin_high);
+    check_segment(8, twin_low);
+    check_segment(65, '0, 0);
+    for (int r = 0; r < 4; r++) begin
+      send(stim.strided_item(stim.make_fields(72, 64'h40 * r, 8, 4, 16'h5000 + 16'(16 * r), 3, r[0], 0)));
+      send(stim.strided_item(stim.make_fields(8, 64'h40 * r, 8, 4, 16'h5100 + 16'(16 * r), 3, 0, 0)));
+      send(stim.strided_item(stim.make_fields(65, 64'h40 * r, 8, 4, 16'h5200 + 16'(16 * r), 3, 0, 0)));
+      send(stim.strided_item(stim.make_fields(1, 64'h40 * r, 8, 4, 16'h5300 + 16'(16 * r), 3, 1, 0)));
+      send(stim.strided_item(stim.make_fields(127, 64'h40 * r, 8, 4, 16'h5400 + 16'(16 * r), 3, 0, 0)));
+      send(stim.strided_item(stim.make_fields(63, 64'h40 * r, 8, 4, 16'h5500 + 16'(16 * r), 3, 0, 0)));
+    end
+    wait_drained(5000, "twin segments");
+
+    note("twin 0 to 63 written after its high twin is disabled");
+    apb_segment_write(72, twin_high, 0);
+    apb_segment_write(9, twin_low);
+    forbidden_segment[72] = 1;
+    forbidden_segment[73] = 1;
+    check_segment(72, twin_high);
+    check_segment(9, twin_low);
+    check_segment(73, '0, 0);
+    for (int r = 0; r < 4; r++) begin
+      send(stim.strided_item(stim.make_fields(73, 64'h40 * r, 8, 4, 16'h5600 + 16'(16 * r), 3, 0, 0)));
+      send(stim.strided_item(stim.make_fields(9, 64'h40 * r, 8, 4, 16'h5700 + 16'(16 * r), 3, 1, 0)));
+      send(stim.strided_item(stim.make_fields(72, 64'h40 * r, 8, 4, 16'h5800 + 16'(16 * r), 3, 0, 0)));
+    end
+    wait_drained(5000, "twin segments after a disable");
   endtask
 
   // Full tables, credit starvation, park pressure, cold stream
@@ -1878,9 +1946,9 @@ module vtu_tb;
       limit = 1.0;
     $display("FIGURE miss_entries_seen %0d", most_requests);
     $display("FIGURE miss_elements_per_cycle %0.3f", rate);
-    note($sformatf({"a new page for every element: %0.3f elements a cycle with %0d entries and answers in ",
-                    "%0.1f cycles (about %0.3f expected)"},
-                   rate, most_requests, answer, limit));
+    note({$sformatf("a new page for every element: %0.3f elements a cycle with %0d entries and answers in ", rate,
+                    most_requests),
+          $sformatf("%0.1f cycles (about %0.3f expected)", answer, limit)});
     if (rate < 0.8 * limit)
       fail($sformatf("cold stream with a new page per element ran at %0.3f elements a cycle, expected about %0.3f",
                      rate, limit));
@@ -1938,7 +2006,26 @@ module vtu_tb;
     logic [31:0] value;
     request_item first;
     bit had_invalidate;
+    logic [63:0] stream_offset;
     load_standard_segments();
+
+    note("result beats past the low half of the counters");
+    stream_offset = stim.fresh(1, 1);
+    for (int d = 0; d < 17; d++) begin
+      while (model.outstanding.size() > 1)
+        @(posedge clk);
+      send(stim.strided_item(stim.make_fields(1, stream_offset, 0, 16384, 16'(16384 * d), 3, d[0], 0)));
+    end
+    wait_drained(100000, "long stream");
+    wait_cycles(50);
+    apb_counter(CNT_RESULT_BEATS, value);
+    if (model.result_beats < 65536 || value != 32'(model.result_beats))
+      fail($sformatf("result beat counter reads %0d after %0d beats", value, model.result_beats));
+    apb_counter(CNT_ELEMENTS, value);
+    if (value != 32'(model.elements))
+      fail($sformatf("element counter reads %0d after %0d elements", value, model.elements));
+    note($sformatf("counters past 16 bits: %0d result beats, %0d elements", model.result_beats, model.elements));
+
     agent_delay_min = 300;
     agent_delay_max = 500;
     credit_delay_min = 0;
@@ -2124,6 +2211,7 @@ module vtu_tb;
   task automatic run_conflicts();
     logic [63:0] region;
     logic [31:0] indices[$];
+    longint unsigned pages[$];
     load_standard_segments();
     agent_delay_min = 2;
     agent_delay_max = 30;
@@ -2197,6 +2285,112 @@ module vtu_tb;
       note($sformatf("bank conflicts counted: %0d", value));
       if (value == 0)
         fail("bank conflict counter did not count");
+    end
+
+    note("page invalidates in every bank: two ways in every set, filled upwards then downwards");
+    apb_invalidate_all();
+    region = stim.fresh(1, 512);
+    pages.delete();
+    for (int page = 0; page < 512; page++)
+      pages.push_back(stim.key_at(1, region + 64'(page) * 4096));
+    send_strided(1, region, 4096, 256, 3, 0);
+    wait_drained(8000, "first ways");
+    send_strided(1, region + 64'(511 * 4096), -4096, 256, 3, 0);
+    wait_drained(8000, "second ways");
+    foreach (pages[p])
+      if (request_count(pages[p]) != 1)
+        fail($sformatf("page %0d of the invalidate set requested %0d times while filling", p,
+                       request_count(pages[p])));
+    revisit_pages(region, pages, '{});
+
+    note("second way of set 1 invalidated in each bank");
+    for (int b = 0; b < 4; b++)
+      apb_page_invalidate(1, pages[260 + b][44:0]);
+    revisit_pages(region, pages, '{260, 261, 262, 263});
+
+    note("first way of set 5 invalidated in each bank");
+    for (int b = 0; b < 4; b++)
+      apb_page_invalidate(1, pages[20 + b][44:0]);
+    revisit_pages(region, pages, '{20, 21, 22, 23});
+
+    // Segment 20 holds two ways of set s and segment 21 two ways of set s + 1, in every bank
+    note("way-valid flags of each set against updates of the next set");
+    apb_segment_write(20, stim.make_segment(57'h0400_0000_0000, 40'h01_0000_0000, KEY1 ^ 24'h20, 2'b11, PAGE_4K));
+    apb_segment_write(21, stim.make_segment(57'h0500_0000_0000, 40'h01_0000_0000, KEY1 ^ 24'h21, 2'b11, PAGE_4K));
+    apb_invalidate_all();
+    agent_delay_min = 2;
+    agent_delay_max = 8;
+    for (int set = 0; set < 64; set++) begin
+      longint unsigned keys[$];
+      int earlier[$];
+      int next_set;
+      next_set = (set + 1) % 64;
+      keys.delete();
+      for (int way = 0; way < 2; way++)
+        for (int b = 0; b < 4; b++)
+          keys.push_back(stim.key_at(20, 64'(256 * way + 4 * set + b) * 4096));
+      for (int way = 0; way < 2; way++)
+        for (int b = 0; b < 4; b++)
+          keys.push_back(stim.key_at(21, 64'(256 * way + 4 * next_set + b) * 4096));
+      send_strided(20, 64'(4 * set) * 4096, 4096, 4, 3, 0);
+      send_strided(20, 64'(256 + 4 * set) * 4096, 4096, 4, 3, 1);
+      wait_drained(4000, "two ways of a set");
+      foreach (keys[k])
+        earlier.push_back(request_count(keys[k]));
+      send_ways(set, next_set, 0);
+      foreach (keys[k])
+        if (request_count(keys[k]) != earlier[k])
+          fail($sformatf("set %0d: page %0d requested again right after its fill", set, k));
+      send_ways(set, next_set, 1);
+      foreach (keys[k])
+        if (request_count(keys[k]) != earlier[k] + (k >= 8 ? 1 : 0))
+          fail($sformatf("set %0d: page %0d requested %0d times after the ways of set %0d were filled", set, k,
+                         request_count(keys[k]) - earlier[k], next_set));
+      foreach (keys[k])
+        earlier[k] = request_count(keys[k]);
+      agent_invalidate(1, 7'd21, 45'd0);
+      wait_ack(4000);
+      send_ways(set, next_set, 1);
+      foreach (keys[k])
+        if (request_count(keys[k]) != earlier[k] + (k >= 8 ? 1 : 0))
+          fail($sformatf("set %0d: page %0d requested %0d times after the ways of set %0d were invalidated", set,
+                         k, request_count(keys[k]) - earlier[k], next_set));
+      agent_invalidate(1, 7'd20, 45'd0);
+      wait_ack(4000);
+      agent_invalidate(1, 7'd21, 45'd0);
+      wait_ack(4000);
+    end
+  endtask
+
+  // Revisit the ways of one or two sets
+  task automatic send_ways(int set, int next_set, bit both);
+    send_strided(20, 64'(4 * set) * 4096, 4096, 4, 3, 0);
+    send_strided(20, 64'(256 + 4 * set) * 4096, 4096, 4, 3, 0);
+    if (both) begin
+      send_strided(21, 64'(4 * next_set) * 4096, 4096, 4, 3, 0);
+      send_strided(21, 64'(256 + 4 * next_set) * 4096, 4096, 4, 3, 1);
+    end
+    wait_drained(4000, "ways of a set");
+  endtask
+
+  // Revisit pages after invalidates
+  task automatic revisit_pages(logic [63:0] region, longint unsigned pages[$], int invalidated[$]);
+    int earlier[$];
+    foreach (pages[p])
+      earlier.push_back(request_count(pages[p]));
+    wait_cycles(20);
+    send_strided(1, region, 4096, 256, 3, 1);
+    send_strided(1, region + 64'(511 * 4096), -4096, 256, 3, 0);
+    wait_drained(8000, "pages after invalidates");
+    foreach (pages[p]) begin
+      int expected;
+      expected = 0;
+      foreach (invalidated[i])
+        if (invalidated[i] == p)
+          expected = 1;
+      if (request_count(pages[p]) - earlier[p] != expected)
+        fail($sformatf("page %0d (bank %0d set %0d) requested %0d times after the invalidates, expected %0d", p,
+                       pages[p][1:0], pages[p][7:2], request_count(pages[p]) - earlier[p], expected));
     end
   endtask
 
@@ -2304,6 +2498,45 @@ module vtu_tb;
       apb_segment_write(9, entry);
       wait_drained(40000, "rewrite under traffic");
     end
+
+    note("pages of 64 KiB and 2 MiB in every bank after page size changes");
+    for (int size = PAGE_64K; size <= PAGE_2M; size++) begin
+      entry.page_size = 2'(size);
+      apb_segment_write(9, entry);
+      for (int r = 0; r < 2; r++) begin
+        send_strided(9, 64'h0, 1 << page_shift(2'(size)), 8, 3, r[0]);
+        send_strided(9, 64'h18, (1 << page_shift(2'(size))) + 8, 8, 3, 0);
+        wait_drained(8000, "large pages in every bank");
+      end
+    end
+    entry.page_size = PAGE_4K;
+    apb_segment_write(9, entry);
+    send_strided(9, 64'h0, 4096, 16, 3, 0);
+    wait_drained(8000, "4 KiB pages after large ones");
+
+    note("segment write while the agent holds the fill of an outstanding miss");
+    held = stim.key_at(9, 64'h40_0000);
+    manual_page[held] = 1;
+    send_strided(9, 64'h40_0000, 8, 4, 3, 0);
+    wait_request(held, 4000);
+    entry.key = entry.key ^ 24'h1;
+    apb_segment_write(9, entry, 1, 0);
+    for (int i = 0; i < 6; i++) begin
+      logic [31:0] status;
+      wait_cycles(100);
+      apb_read(REG_STATUS, status);
+      if (!status[0])
+        fail("STATUS not busy while a segment write waits for a held fill");
+    end
+    if (model.outstanding.size() == 0)
+      fail("element of the held miss left before its fill");
+    agent_release(held, 0);
+    apb_wait_idle();
+    model.segment_commit(9, cycle);
+    if (model.outstanding.size() != 0)
+      fail("segment write completed before the element of the held miss left");
+    send_strided(9, 64'h40_0000, 8, 4, 3, 0);
+    wait_drained(4000, "descriptor after the held segment write");
   endtask
 
   // Miss_ready toggling and a full miss output register
@@ -2363,11 +2596,64 @@ module vtu_tb;
       end
     join
     wait_drained(40000, "random ready");
+
+    note("queued miss requests leave round robin over the entries");
+    miss_ready_mode = READY_ALWAYS;
+    agent_delay_min = 4;
+    agent_delay_max = 12;
+    for (int r = 0; r < 4; r++) begin
+      int first;
+      int pages;
+      int burst[$];
+      pages = 5 + r;
+      miss_hold = 1;
+      wait_cycles(2);
+      first = request_entries.size();
+      send_strided(1, stim.fresh(1, 16), 4096, pages, 3, 0);
+      wait_cycles(100);
+      miss_hold = 0;
+      arm(2000, "requests held back by miss_ready not sent");
+      while (request_entries.size() < first + pages)
+        @(posedge clk);
+      disarm();
+      for (int i = first; i < request_entries.size(); i++)
+        burst.push_back(request_entries[i]);
+      check_round_robin(burst);
+      wait_drained(4000, "round robin requests");
+    end
   endtask
+
+  // Round robin order of requests
+  function automatic void check_round_robin(int burst[$]);
+    string order;
+    order = "";
+    foreach (burst[i])
+      order = {order, $sformatf(" %0d", burst[i])};
+    note($sformatf("request entries in order:%s", order));
+    for (int i = 1; i < burst.size(); i++) begin
+      int above;
+      int lowest;
+      int expected;
+      above = -1;
+      lowest = -1;
+      for (int j = i; j < burst.size(); j++) begin
+        if (burst[j] > burst[i - 1] && (above < 0 || burst[j] < above))
+          above = burst[j];
+        if (lowest < 0 || burst[j] < lowest)
+          lowest = burst[j];
+      end
+      expected = above >= 0 ? above : lowest;
+      if (burst[i] != expected)
+        fail($sformatf("miss request from entry %0d after entry %0d while entry %0d was queued (order%s)", burst[i],
+                       burst[i - 1], expected, order));
+    end
+  endfunction
 
   // Protocol model counterexamples
 
   task automatic run_model_cases();
+    int table_size;
+    int first_request;
     load_standard_segments();
     agent_delay_min = 2;
     agent_delay_max = 10;
@@ -2513,6 +2799,148 @@ module vtu_tb;
       send_on_page(other, 8);
       wait_drained(6000, "agent invalidate held behind a software invalidate");
     end
+
+    note("miss table size");
+    begin
+      logic [63:0] base_offset;
+      longint unsigned keys[$];
+      int quiet;
+      int held;
+      base_offset = stim.fresh(1, 32);
+      for (int q = 0; q < 24; q++) begin
+        keys.push_back(stim.key_at(1, base_offset + 64'(q * 4096)));
+        manual_page[keys[q]] = 1;
+      end
+      send_strided(1, base_offset, 4096, 24, 3, 0);
+      wait_request(keys[0], 2000);
+      held = 0;
+      quiet = 0;
+      while (quiet < 100) begin
+        @(posedge clk);
+        quiet = agent_requests.size() == held ? quiet + 1 : 0;
+        held = agent_requests.size();
+      end
+      table_size = held;
+      note($sformatf("miss table full with %0d entries", table_size));
+      foreach (keys[q])
+        agent_release(keys[q], 0);
+      wait_drained(8000, "miss table size");
+    end
+
+    // The only free entry is 6 when the page's second element comes, so entry 6 waits behind the first
+    note("two waiting entries for one page: re-request after an invalidate while the first request is out");
+    for (int r = 0; r < 2; r++) begin
+      logic [63:0] base_offset;
+      longint unsigned keys[$];
+      longint unsigned target;
+      longint unsigned sixth;
+      logic [63:0] target_offset;
+      longint invalidates;
+      bit found;
+      apb_op op;
+      base_offset = stim.fresh(1, 32);
+      for (int q = 0; q < table_size; q++) begin
+        keys.push_back(stim.key_at(1, base_offset + 64'(q * 4096)));
+        manual_page[keys[q]] = 1;
+      end
+      first_request = request_entries.size();
+      send_strided(1, base_offset, 4096, table_size, 3, 0);
+      arm(3000, "table not filled");
+      while (request_entries.size() < first_request + table_size)
+        @(posedge clk);
+      disarm();
+      found = 0;
+      foreach (agent_requests[a])
+        if (agent_requests[a].entry == 6) begin
+          found = 1;
+          sixth = agent_requests[a].key;
+        end
+      if (!found)
+        fail("no miss request from entry 6 with the table full");
+      target = sixth == keys[0] ? keys[1] : keys[0];
+      target_offset = base_offset + (sixth == keys[0] ? 64'h1000 : 64'h0);
+      invalidates = model.invalidates;
+      if (r == 0) begin
+        agent_invalidate(0, target[53:47], target[44:0]);
+      end
+      else begin
+        op = new(OP_PAGE_INVALIDATE);
+        op.handle = 1;
+        op.vpn = target[44:0];
+        apb_queue.push_back(op);
+      end
+      arm(3000, "invalidate not accepted");
+      while (model.invalidates == invalidates)
+        @(posedge clk);
+      disarm();
+      wait_cycles(30);
+      send_strided(1, target_offset + 64'h100, 8, 8, 3, 1);
+      wait_cycles(40);
+      agent_release(sixth, 0);
+      wait_cycles(150);
+      if (request_count(target) != 1)
+        fail($sformatf("page requested %0d times while its first request was still out", request_count(target)));
+      agent_release(target, 5);
+      arm(3000, "no second request after the older entry of the page took its fill");
+      while (request_count(target) < 2)
+        @(posedge clk);
+      disarm();
+      note($sformatf("entry %0d waited behind the older entry of its page", request_entries[$]));
+      foreach (keys[q])
+        if (keys[q] != target && keys[q] != sixth)
+          agent_release(keys[q], q % 4);
+      wait_drained(4000, "entry behind its older sibling");
+      if (r == 0)
+        wait_ack(4000);
+      else
+        while (!op.done)
+          @(posedge clk);
+    end
+
+    // Lanes below the probing one hit, so the page of entry 6 is probed by one lane alone
+    note("fill fault for entry 6 while one lane probes its page every cycle");
+    for (int lane = 0; lane < 4; lane++) begin
+      longint unsigned held[$];
+      longint unsigned target;
+      logic [63:0] base_offset;
+      bit found;
+      found = 0;
+      for (int p = 0; p < 24 && !found; p++) begin
+        logic [63:0] offset;
+        longint unsigned key;
+        offset = stim.fresh(1, 4);
+        key = stim.key_at(1, offset + 64'(lane * 4096));
+        manual_page[key] = 1;
+        send_strided(1, offset + 64'(lane * 4096), 8, 1, 3, 0);
+        wait_request(key, 2000);
+        if (request_entries[$] == 6) begin
+          found = 1;
+          target = key;
+          base_offset = offset;
+        end
+        else begin
+          held.push_back(key);
+        end
+      end
+      if (!found)
+        fail("no miss request from entry 6 with the table filled");
+      foreach (held[k])
+        agent_release(held[k], 0);
+      if (lane > 0)
+        send_strided(1, base_offset, 4096, lane, 3, 0);
+      wait_cycles(150);
+      model.page_preset(target, 40'h0, 2'b11, 1);
+      for (int e = 0; e < 80; e++)
+        send_strided(1, base_offset + 64'(8 * e), 4096, lane + 1, 3, 0);
+      wait_cycles(20);
+      agent_release(target, 0);
+      wait_drained(4000, "fault for entry 6 against probes");
+      note($sformatf("page of entry 6 probed in lane %0d: requested %0d times, last by entry %0d", lane,
+                     request_count(target), request_entries[$]));
+      if (request_count(target) < 2)
+        fail($sformatf("faulted page of entry 6 requested %0d times, expected again after the fault",
+                       request_count(target)));
+    end
   endtask
 
   // Compare every counter with the model once the unit is idle
@@ -2520,10 +2948,10 @@ module vtu_tb;
     logic [31:0] value[COUNTERS];
     for (int c = 0; c < COUNTERS; c++)
       apb_counter(c, value[c]);
-    note($sformatf({"counters: beats %0d elements %0d hits %0d misses %0d requests %0d fills %0d dropped %0d ",
-                    "errors %0d result beats %0d replays %0d invalidates %0d conflicts %0d"},
-                   value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7], value[8], value[9],
-                   value[10], value[11]));
+    note({$sformatf("counters: beats %0d elements %0d hits %0d misses %0d requests %0d fills %0d dropped %0d ",
+                    value[0], value[1], value[2], value[3], value[4], value[5], value[6]),
+          $sformatf("errors %0d result beats %0d replays %0d invalidates %0d conflicts %0d", value[7], value[8],
+                    value[9], value[10], value[11])});
     if (value[CNT_BEATS] != 32'(model.beats))
       fail($sformatf("counter beats reads %0d, expected %0d", value[CNT_BEATS], model.beats));
     if (value[CNT_ELEMENTS] != 32'(model.elements))
@@ -2634,10 +3062,10 @@ module vtu_tb;
     stim = new(model, random);
     defaults();
     watchdog_cycles = 400000;
-    $display("vtu_tb: run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
     // Apply both resets for more than three cycles of their own clocks
     repeat (5) @(negedge apb_clk);
+    $display("vtu_tb: run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     apb_rst_n <= 1;
     repeat (4) @(posedge clk);
     @(negedge clk);
