@@ -20,6 +20,15 @@ help:
 	@echo "make model     the protocol models"
 	@echo "make signoff   every level from a clean checkout to GDS, then the whole sign-off"
 
+# Every level to GDS, then the whole sign-off and the own checks
+# Both parts run even when the first fails, so that one run reports every miss.
+signoff:
+	$(MAKE) final layout-picture NUM_CORES=$(THREADS)
+	status=0; \
+	signoff run signoff/vtu.toml -j $(THREADS) --out $(BUILD)/signoff/vtu || status=1; \
+	$(MAKE) -k checks check-port-clock || status=1; \
+	exit $$status
+
 # Run the testbench through the sign-off command
 bench:
 	signoff run signoff/vtu.toml --only lock,design,bench --out $(BUILD)/signoff/bench

@@ -13,6 +13,8 @@ DIE_ASPECT = 2.0
 NORTH_BAND_UM = 44.0
 BANK_CHANNEL_UM = 16.0
 MACRO_HALO_UM = 2.0
+# Edge macros stand up to one M5 track (48 nm) inside the core, so that their pins lie on a track.
+EDGE_TOLERANCE_UM = 0.05
 ROW_HEIGHT_UM = 0.27
 ROUTING_LAYERS = ("M2", "M7")
 PIN_LAYERS = {"M5", "M7"}
@@ -243,7 +245,8 @@ def check_macros(design, cells, core):
         fail(f"bank columns from {span[0]:.1f} to {span[1]:.1f} um are not centred on {middle:.1f}")
     else:
         passed(f"bank columns from {span[0]:.1f} to {span[1]:.1f} um, centred")
-    north_band = core[3] - (core[1] + 2 * height) - MACRO_HALO_UM
+    stack_top = max(macros[name]["y"] + height for name in banks)
+    north_band = core[3] - stack_top - MACRO_HALO_UM
     if north_band < NORTH_BAND_UM:
         fail(f"north band {north_band:.1f} um, at least {NORTH_BAND_UM} needed")
     else:
@@ -254,7 +257,7 @@ def check_macros(design, cells, core):
     for x in sorted(columns):
         lower, upper = x - BANK_CHANNEL_UM, x
         for name, box in boxes.items():
-            if box[0] < upper - 0.01 and box[2] > lower + 0.01 and box[1] < core[1] + 2 * height and name not in columns[x]:
+            if box[0] < upper - 0.01 and box[2] > lower + 0.01 and box[1] < stack_top and name not in columns[x]:
                 fail(f"{name} lies in the channel west of the column at {x:.2f}")
     passed_channels = not any("channel" in f for f in failures)
     if passed_channels:
@@ -273,10 +276,10 @@ def check_macros(design, cells, core):
 
     # Segment memories and park buffer
     for name in kinds["fakeram7_128x64"]:
-        if abs(macros[name]["x"] - core[0]) > 0.01 or macros[name]["orient"] != "FN":
+        if abs(macros[name]["x"] - core[0]) > EDGE_TOLERANCE_UM or macros[name]["orient"] != "FN":
             fail(f"{name} must stand at the west edge with its pins facing east (FN)")
     for name in kinds["fakeregfile_128x64"]:
-        if abs(boxes[name][2] - core[2]) > 0.01 or macros[name]["orient"] != "N":
+        if abs(boxes[name][2] - core[2]) > EDGE_TOLERANCE_UM or macros[name]["orient"] != "N":
             fail(f"{name} must stand at the east edge with its pins facing west (N)")
 
     # Grid and tracks

@@ -53,6 +53,7 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export BANK_CHANNEL = 16
+export MACRO_STACK_GAP = 0.96
 
 # Power grid
 export PDN_TCL = $(VTU_ROOT)/flow/pdn.tcl
@@ -71,3 +72,27 @@ export POST_DETAIL_PLACE_TCL = $(VTU_ROOT)/tools/report_place.tcl
 # Timing repair
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
+
+# Clock tree
+# The tree is built without timing repair. The finish hook hangs the SRAMs on it, reads the SDC again against
+# the built tree and repairs both corners. A skew bound of 40 ps keeps the port registers inside the 30 ps that the
+# specification allows around the mean, with room for routing.
+export PRE_CTS_TCL = $(VTU_ROOT)/flow/cts_prepare.tcl
+export POST_CTS_TCL = $(VTU_ROOT)/flow/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE = $(SDC_FILE)
+export CTS_ARGS = -repair_clock_nets -max_skew 40 -buf_list "BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" -root_buf BUFx16f_ASAP7_75t_L
+export SRAM_CLOCK_LEAD = 60
+export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+export PORT_BUFFER = BUFx2_ASAP7_75t_L
+export CLOCK_REPORT_CORNER = slow
+export CLOCK_REPORT_CORNERS = slow fast
+
+# Repair after routing
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 2
+
+# Final report
+# The platform gives M8 and M9 no resistance, which stops the grid analysis of the final report.
+export PRE_FINAL_REPORT_TCL = $(VTU_ROOT)/flow/final_prepare.tcl
+export POST_FINAL_REPORT_TCL = $(VTU_ROOT)/flow/final_summary.tcl

@@ -55,7 +55,7 @@ set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 
 # Check the north band above the bank stacks
-set north_band [expr {$core_height - 2 * $tallest_macro - $::env(MACRO_ROWS_HALO_Y)}]
+set north_band [expr {$core_height - 2 * $tallest_macro - $::env(MACRO_STACK_GAP) - $::env(MACRO_ROWS_HALO_Y)}]
 puts [format "floorplan: cells %.1f um2 with scan flops, macros %.1f um2" $cell_area $macro_area]
 puts [format "floorplan: core %.3f x %.3f um, north band %.1f um" $core_width $core_height $north_band]
 if {$north_band < $::env(NORTH_BAND)} {

@@ -16,11 +16,19 @@ RTL_FILES = $(sort $(wildcard $(RTL_DIR)/vtu*.sv))
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(VTU_ROOT)/flow/config.mk \
   VTU_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place picture check-floorplan check-floorplan-case FORCE
+SIGNOFF_JOBS ?= 8
+
+.PHONY: synth floorplan place cts route eco final picture layout-picture signoff-run check-floorplan \
+  check-floorplan-case FORCE
 synth: $(FLOW_BUILD)/1_synth.def
 floorplan: $(FLOW_BUILD)/2_floorplan.def
 place: $(FLOW_BUILD)/3_place.def
+cts: $(FLOW_BUILD)/4_cts.def
+route: $(FLOW_BUILD)/5_route.def
+eco: $(FLOW_BUILD)/5_eco.def
+final: $(FLOW_BUILD)/6_final.gds
 picture: $(VTU_ROOT)/doc/images/placement.png
+layout-picture: $(VTU_ROOT)/doc/images/layout.png
 
 # Write a stage's database and DEF
 # $(call save_stage,STAGE)
@@ -62,6 +70,73 @@ $(FLOW_BUILD)/3_place.def: $(STAMPS)/place.sum
 	$(call save_stage,3_place)
 	cp $(REPORTS)/3_place_summary.rpt $(FLOW_BUILD)/3_place.rpt
 	@head -4 $(FLOW_BUILD)/3_place.rpt
+
+# Put a saved stage back into the flow's results
+# $(call restore_stage,STAGE)
+define restore_stage
+	mkdir -p $(RESULTS)
+	cmp -s $(FLOW_BUILD)/$(1).odb $(RESULTS)/$(1).odb || cp $(FLOW_BUILD)/$(1).odb $(RESULTS)/$(1).odb
+	cmp -s $(FLOW_BUILD)/$(1).sdc $(RESULTS)/$(1).sdc || cp $(FLOW_BUILD)/$(1).sdc $(RESULTS)/$(1).sdc
+endef
+
+# Clock tree, SRAM clocks and repair at both corners
+CTS_SCRIPTS = $(addprefix $(VTU_ROOT)/flow/,cts_prepare.tcl cts_finish.tcl clock_arrival.tcl clock_report.tcl)
+$(STAMPS)/cts.sum: $(FLOW_BUILD)/3_place.def FORCE
+	$(call content_stamp,$@,$(STAMPS)/place.sum $(CTS_SCRIPTS),)
+
+$(FLOW_BUILD)/4_cts.def: $(STAMPS)/cts.sum
+	$(call restore_stage,3_place)
+	$(ORFS) do-cts
+	$(call save_stage,4_cts)
+	cp $(REPORTS)/4_clock.rpt $(FLOW_BUILD)/4_clock.rpt
+	@head -4 $(FLOW_BUILD)/4_clock.rpt
+
+# Global route, detailed route, antennas and filler cells
+$(STAMPS)/route.sum: $(FLOW_BUILD)/4_cts.def FORCE
+	$(call content_stamp,$@,$(STAMPS)/cts.sum,)
+
+$(FLOW_BUILD)/5_route.def: $(STAMPS)/route.sum
+	$(call restore_stage,4_cts)
+	$(ORFS) do-route
+	$(call save_stage,5_route)
+
+# Repair on extracted wires after routing
+$(STAMPS)/eco.sum: $(FLOW_BUILD)/5_route.def FORCE
+	$(call content_stamp,$@,$(STAMPS)/route.sum $(VTU_ROOT)/flow/eco.tcl,)
+
+$(FLOW_BUILD)/5_eco.def: $(STAMPS)/eco.sum
+	$(call restore_stage,5_route)
+	$(ORFS) run RUN_SCRIPT=$(VTU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco >$(FLOW_BUILD)/5_eco.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/5_eco.log; exit 1; }
+	$(call save_stage,5_eco)
+	@grep -A2 "^eco: " $(FLOW_BUILD)/5_eco.log
+
+# Extraction, final report and GDS
+# The final report starts from the flow's routed database, so the repaired one takes its name.
+$(STAMPS)/final.sum: $(FLOW_BUILD)/5_eco.def FORCE
+	$(call content_stamp,$@,$(STAMPS)/eco.sum $(VTU_ROOT)/flow/final_prepare.tcl $(VTU_ROOT)/flow/final_summary.tcl,)
+
+$(FLOW_BUILD)/6_final.gds: $(STAMPS)/final.sum
+	$(call restore_stage,5_eco)
+	cp $(RESULTS)/5_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_eco.sdc $(RESULTS)/5_route.sdc
+	$(ORFS) do-finish do-gds
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(FLOW_BUILD)/
+	cp $(RESULTS)/6_final.spef $(FLOW_BUILD)/6_final.spef
+	cp $(REPORTS)/6_summary.rpt $(REPORTS)/6_clock.rpt $(FLOW_BUILD)/
+	cp $(RESULTS)/6_final.gds $@
+	@head -3 $(FLOW_BUILD)/6_summary.rpt
+
+# Layout picture
+$(VTU_ROOT)/doc/images/layout.png: $(FLOW_BUILD)/6_final.gds $(VTU_ROOT)/flow/layout_picture.tcl
+	mkdir -p $(dir $@)
+	DEF=$(FLOW_BUILD)/6_final.def IMAGE=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_VIEWER) -no_splash -exit $(VTU_ROOT)/flow/layout_picture.tcl >$(FLOW_BUILD)/layout_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/layout_picture.log; exit 1; }
+
+# Whole sign-off of the final layout
+signoff-run: $(FLOW_BUILD)/6_final.gds $(VTU_ROOT)/doc/images/layout.png
+	cd $(VTU_ROOT) && signoff run signoff/vtu.toml -j $(SIGNOFF_JOBS) --out build/signoff/full
 
 # Placement picture
 $(VTU_ROOT)/doc/images/placement.png: $(FLOW_BUILD)/3_place.def $(VTU_ROOT)/flow/picture.tcl

@@ -18,10 +18,12 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 
 
 # Join the core layers
 # The via stacks up to M8 and the M8 to M9 vias need wider cut pitches than the defaults, which break the
-# spacing rules of V6 and V8.
+# spacing rules of V6 and V8. A stack from M5 to M8 spans the whole 1.6 um strap otherwise, and its M6 pads break
+# M6's 0.64 um width limit across the track while its M7 pads miss V7's enclosure at the ends, so it keeps to six
+# rows of cuts.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grids
@@ -29,4 +31,4 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_.* fakeregfile_.*} -halo {2 2 2 2}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 6

@@ -5,3 +5,10 @@ r03,first top with front and miss table edits,8,place,61123,67574,52.0,53,14.2,0
 r04,as r03 with bank flops held in their channels,8,place,61123,67681,52.0,53,-282.6,-5268.9,-15.3,0.096,,49488,r04.rst
 r05,as r03 with a 10% late cell derate in synthesis,8,place,61668,68258,52.0,53,42.6,0.0,-15.0,0.099,,49555,r05.rst
 r06,later front and miss table edits,8,place,61483,68208,52.0,53,26.5,0.0,-15.2,0.099,,49530,r05.rst
+r07,r06 units,8,gds,61483,68208,52.0,56,15.6,0.0,6.6,0.1,7,49530,r07.rst
+r08,later units with stacked macros apart,8,route,57346,63620,51.9,55,35.1,0.0,10.2,0.2,590,47495,r08.rst
+r09,later units with SRAM pins on M5 tracks,8,route,57081,63040,51.9,55,12.1,0.0,10.0,0.2,591,47470,r08.rst
+r10,later units with register files off track,8,gds,57206,62651,51.9,55,59.7,0.0,5.7,0.1,0,47487,r08.rst
+r11,later units with scan ports timed in the flow,8,gds,57183,62823,51.9,55,21.3,0.0,6.2,0.2,0,47470,r11.rst
+r12,as r11 with output port buffers and repair after routing,8,signoff,57183,62823,51.9,55,23.1,0.0,7.0,0.2,105,47470,r11.rst
+r13,later units with six-row grid via stacks,8,gds,57183,62822,51.9,55,17.2,0.0,5.7,0.2,0,47470,r13.rst

@@ -1,0 +1,5 @@
+# Final report preparation
+
+# Give the upper strap layers their resistance
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

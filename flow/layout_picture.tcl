@@ -1,0 +1,17 @@
+# Layout picture
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+foreach macro {fakeram7_64x256 fakeram7_128x64 fakeregfile_128x64} { read_lef $platform/lef/$macro.lef }
+read_def $::env(DEF)
+
+# Draw cells and macros
+# At this size any wiring layer covers the cells, and filler cells fill every row, so the picture shows the
+# logic cells of the routed design alone.
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad} {
+  lappend options -display_option [list Layers/$layer false]
+}
+lappend options -display_option [list "Instances/Physical/Fill cell" false]
+save_image -width 1400 {*}$options $::env(IMAGE)
