@@ -3,7 +3,7 @@
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 OPENROAD_VIEWER ?= openroad
-NUM_CORES ?= 6
+NUM_CORES ?= 8
 
 # Layout steps run on the layout tool
 export OPENROAD_EXE := $(LAYPNR)
