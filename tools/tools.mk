@@ -8,6 +8,11 @@ NUM_CORES ?= 8
 # Layout steps run on the layout tool
 export OPENROAD_EXE := $(LAYPNR)
 
+# Clock tree options
+# A skew bound of 40 ps keeps the port registers inside the 30 ps that the specification allows around the mean,
+# with room for routing; without a bound the tree builder spends skew on timing. Clock cells are LVT buffers.
+export CTS_ARGS = -repair_clock_nets -max_skew 40 -buf_list "BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" -root_buf BUFx16f_ASAP7_75t_L
+
 # Synthesis call
 # $(call synthesize,FOLDER,RTL_DIR,SDC): netlist and reports into FOLDER.
 define synthesize

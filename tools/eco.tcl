@@ -18,9 +18,10 @@ report_worst_slack -min -digits 1
 
 # Repair on extracted wires and route the changes
 # Routing already met the clock tree's margins on estimates, so the round aims only at the ends that extraction
-# shows short, with a small hold margin for the difference from sign-off's extraction.
+# shows short. Hold repair pads only the ends under the margin: by default it also pads those that meet it, which
+# put 1,851 buffers around one short end in r15.
 repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -extract_args $extract_args -route_args [list -droute_end_iter 64]
+  -hold_args [list -hold_missed_only] -extract_args $extract_args -route_args [list -droute_end_iter 64]
 puts "eco: after"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
