@@ -708,8 +708,12 @@ entry, ``PERMISSION`` when the page does not permit the operation, and
 otherwise ``OK`` with the physical address. The park entry is freed as it is
 read.
 
-An unassigned element is probed again when the allocation pool has more
-places than there are second probes in flight. Its high word is read, probed
+An unassigned element is probed again when the allocation pool will still
+have a place for it two cycles later, when it reaches the probe. The count
+takes the places held now, the empty places that are refilled in this cycle,
+and the place that the second probe in the probe cycle takes when its bank
+has another free entry to refill it, less the second probes in flight, so a
+second probe always finds a place. Its high word is read, probed
 as the first probe lane two cycles later, and relinked to the list the probe
 chose one cycle after that.
 

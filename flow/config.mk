@@ -75,13 +75,12 @@ export HOLD_SLACK_MARGIN = 10
 
 # Clock tree
 # The tree is built without timing repair. The finish hook hangs the SRAMs on it, reads the SDC again against
-# the built tree and repairs both corners. A skew bound of 40 ps keeps the port registers inside the 30 ps that the
-# specification allows around the mean, with room for routing.
+# the built tree and repairs both corners. The tree's own options, a skew bound among them, are the layout
+# tool's and stand in tools/tools.mk.
 export PRE_CTS_TCL = $(VTU_ROOT)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(VTU_ROOT)/flow/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
-export CTS_ARGS = -repair_clock_nets -max_skew 40 -buf_list "BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" -root_buf BUFx16f_ASAP7_75t_L
 export SRAM_CLOCK_LEAD = 60
 export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export PORT_BUFFER = BUFx2_ASAP7_75t_L
@@ -89,8 +88,9 @@ export CLOCK_REPORT_CORNER = slow
 export CLOCK_REPORT_CORNERS = slow fast
 
 # Repair after routing
+# Sign-off read hold 3 ps worse than the flow's own extraction in r14, so the repair keeps 5 ps.
 export ECO_SETUP_MARGIN = 0
-export ECO_HOLD_MARGIN = 2
+export ECO_HOLD_MARGIN = 5
 
 # Final report
 # The platform gives M8 and M9 no resistance, which stops the grid analysis of the final report.

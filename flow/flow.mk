@@ -80,7 +80,8 @@ define restore_stage
 endef
 
 # Clock tree, SRAM clocks and repair at both corners
-CTS_SCRIPTS = $(addprefix $(VTU_ROOT)/flow/,cts_prepare.tcl cts_finish.tcl clock_arrival.tcl clock_report.tcl)
+CTS_SCRIPTS = $(addprefix $(VTU_ROOT)/flow/,cts_prepare.tcl cts_finish.tcl clock_arrival.tcl clock_report.tcl) \
+  $(VTU_ROOT)/tools/tools.mk
 $(STAMPS)/cts.sum: $(FLOW_BUILD)/3_place.def FORCE
 	$(call content_stamp,$@,$(STAMPS)/place.sum $(CTS_SCRIPTS),)
 
@@ -102,11 +103,11 @@ $(FLOW_BUILD)/5_route.def: $(STAMPS)/route.sum
 
 # Repair on extracted wires after routing
 $(STAMPS)/eco.sum: $(FLOW_BUILD)/5_route.def FORCE
-	$(call content_stamp,$@,$(STAMPS)/route.sum $(VTU_ROOT)/flow/eco.tcl,)
+	$(call content_stamp,$@,$(STAMPS)/route.sum $(VTU_ROOT)/tools/eco.tcl,)
 
 $(FLOW_BUILD)/5_eco.def: $(STAMPS)/eco.sum
 	$(call restore_stage,5_route)
-	$(ORFS) run RUN_SCRIPT=$(VTU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco >$(FLOW_BUILD)/5_eco.log 2>&1 \
+	$(ORFS) run RUN_SCRIPT=$(VTU_ROOT)/tools/eco.tcl RUN_LOG_NAME_STEM=5_4_eco >$(FLOW_BUILD)/5_eco.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/5_eco.log; exit 1; }
 	$(call save_stage,5_eco)
 	@grep -A2 "^eco: " $(FLOW_BUILD)/5_eco.log

@@ -13,7 +13,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.2
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 
 # Join the core layers
@@ -26,9 +26,18 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM grids
+# Bank memory grids
 # The SRAM supply pins run on M4 across each macro; M5 straps cross them and reach M8 above.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_.* fakeregfile_.*} -halo {2 2 2 2}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.6
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells {fakeram7_64x256} -halo {2 2 2 2}
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.6
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
+
+# Edge memory grids
+# The segment memories and park register files stand against the core's edges, where few M9 straps reach them,
+# and with two M5 straps over a register file its supply dropped 80 mV in r13. Their straps are four times as
+# dense, and stay over the macro itself, clear of the pins at its edge.
+define_pdn_grid -name edges -voltage_domains CORE -macro -cells {fakeram7_128x64 fakeregfile_128x64} -halo {0 0 0 0}
+add_pdn_stripe -grid edges -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.6
+add_pdn_connect -grid edges -layers {M4 M5}
+add_pdn_connect -grid edges -layers {M5 M8} -cut_pitch 0.078 -max_rows 6

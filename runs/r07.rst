@@ -12,15 +12,19 @@ Result
 ------
 
 The clock tree has 1,691 buffers and nine levels. The routed design met setup by 15.6 ps and hold by 6.6 ps,
-but detailed routing ended with 7 markers on M4, all where a tag memory stands on its page-entry memory and the
-upper segment memory on the lower one::
+but detailed routing ended with 7 markers on M4 (6 spacing, 1 short), all where a tag memory stands on its
+page-entry memory and the upper segment memory on the lower one:
 
-    Violations left: 6 Metal Spacing on M4, 1 Short on M4.
-      2 at ( 74.83 48.96 ) - ( 74.87 49.03 ): pins or wires hemmed in by obstructions or supply wires
-      1 at ( 18.75 23.76 ) - ( 18.77 23.81 ): pins or wires hemmed in by obstructions or supply wires
-    violation type: Short
-        srcs: net:_019133_ inst:u_bank_0.u_tag_ram.u_macro
-        bbox = (74.8290, 49.0080) - (74.8670, 49.0320) on Layer M4
+=====================================  ================  ==============================
+Place (um)                             Kind              Between
+=====================================  ================  ==============================
+(74.83, 48.96) to (74.87, 49.03)       spacing           net ``_019133_`` and the bank 0
+                                                         page-entry memory
+(74.83, 49.01) to (74.87, 49.03)       short             the same net and the bank 0
+                                                         tag memory
+(18.75, 23.76) to (18.77, 23.81)       spacing           a net and the upper segment
+                                                         memory
+=====================================  ================  ==============================
 
 The lowest pin of an upper macro (``rd_out[0]``, 48 nm above its edge) cannot be reached without touching the
 obstruction of the macro below it.

@@ -3,11 +3,9 @@ r08 to r10: pin access at the register files
 
 r08 ran the whole flow, from synthesis to GDS, on the units as they stood then, with the stacked macros 0.96 um
 apart (r07). Setup and hold were met at global route, but detailed routing stopped with 590 markers, all on M4
-along the west edge of the two park register files, and extraction then refused the shorts::
-
-    Violations left: 245 Metal Spacing on M4, 147 Short on M4, 95 Lef58EolKeepOut on M4, 50 Corner Spacing on M4, ...
-      18 at ( 297.68 15.94 ) - ( 297.76 17.26 ): pins or wires hemmed in by obstructions or supply wires
-    [ERROR RCX-0577] 144 faults of the layout; no parasitics are kept.
+along the west edge of the two park register files (245 spacing, 147 shorts, 95 end-of-line keep-outs, 50 corner
+spacings and a few others, in groups of 16 to 18 along x = 297.68 um). Extraction then refused the 144 shorted
+nets, so the final report did not run.
 
 Cause
 -----

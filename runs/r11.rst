@@ -29,7 +29,6 @@ the step stands ready for the misses that later RTL brings::
     eco: before
     worst slack max 23.3
     worst slack min 6.8
-    [INFO RCX-0910] Routed: setup slack 23.030, total 0.000, hold slack 6.792, pins at or over limits 0.
 
     u_addr_gen.front_group[267]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1140.7 1117.5   23.1 (MET)
     u_miss_table.fill_message[57]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  182.3  189.3    7.0 (MET)

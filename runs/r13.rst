@@ -56,8 +56,25 @@ Sign-off setup / hold (ps)              +31.2 /     see below
                                         +6.7
 ======================================  ==========  ==========
 
-Sign-off of r13 (``--only drc,gatesim,mutants,power,ir,structure,slack,electrical,routing``) is recorded below
-as far as it had run.
+Sign-off of r13 (``--only drc,gatesim,mutants,power,ir,structure,slack,electrical,routing``) passed structure,
+electrical, slack, routing, power (110 mW at TT), gatesim and mutants, with the mended bench. The deck ran on 99
+of its 100 windows before the run was stopped for r14, and found no marker of either grid rule there, where r12
+had 121 of M6.W.2 and 30 of V7.M7.EN.1; it gave no verdict. The static drop failed::
+
+    PASS  gatesim      24 of 24 items passed, 1115 s
+    FAIL  ir           0 of 2 items passed, 1166 s
+            fail drop/VDD: 11.384 % (at most 3), 79.7 mV at u_park.u_park_low.u_macro (301.658, 53.664)
+            fail drop/VSS: 8.3583 % (at most 3), 58.5 mV at u_park.u_park_low.u_macro (301.658, 53.28)
+    PASS  mutants      2 of 2 items passed, 1499 s
+
+The logic cells see at most 14 mV; 193,826 of the 193,910 supply nodes drop less than 10 mV. The worst nodes
+are the pins of the macros at the core's edges: 80 and 40 mV at the park register files, 24 mV at the segment
+memories and 13 mV at the bank 3 page entries. A register file has two M5 straps of the SRAM grid over it, and
+one M8 strap of each supply crosses it, so all its current passes two via stacks and up to 17 um of 0.12 um M5::
+
+    (0.01264, 'M8', 295.044, 52.365, 'M8', 298.27, 52.365)      current in A, from the last M9 strap
+    (0.006419, 'M5', 302.59, 52.512, 'M6', 302.59, 52.56)
+    (0.002562, 'M5', 298.27, 52.512, 'M5', 298.27, 53.28)
 
 In ``runs.csv`` the DRC column holds the router's markers after detailed routing, except for r12, whose figure
 is the sign-off deck's (105 markers outside the rules that stock blocks break).

@@ -1959,7 +1959,7 @@ module vtu_tb;
     window = model.windows[5];
     rate = real'(window.elements) / real'(window.last_result - window.first_result + 1);
     $display("FIGURE park_write_elements_per_cycle %0.3f", rate);
-    if (rate < 0.8)
+    if (rate < 0.95)
       fail($sformatf("cold stream with one page per group ran at %0.3f elements a cycle, expected about one", rate));
 
     note("fill while the entry's elements wait in the park write queue");
