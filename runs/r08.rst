@@ -12,7 +12,7 @@ Cause
 
 The register file's signal pins are 24 nm squares at its west edge, 24 nm from the macro's own M4 supply
 stripes, which start 48 nm inside the edge. The router lands a via from M5 on the pin and grows an M4 patch for
-minimum area eastwards into the stripes::
+minimum area eastwards into the stripes, as in this net of r09's routed DEF::
 
     - _021610_ ( u_park.u_park_high.u_macro wdata_in[0] ) ...
       + ROUTED M4 ( 297468 11772 ) RECT ( 11 -12 61 12 )

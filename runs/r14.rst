@@ -58,6 +58,19 @@ Unchecked
 ---------
 
 r17 rebuilt r16 from synthesis after the tree's options moved into the tool include, and gave the same final
-netlist, cell for cell. It is the layout that ``build/flow`` holds and the picture shows. Its drop, DRC and LVS
-were judged on r14, which has the same grid and placement and one hold buffer less, and its timing on r16. No
-whole sign-off has run on r16 or r17.
+netlist, cell for cell. It is the layout that ``build/flow`` holds and the picture shows.
+
+Whole sign-off of r17
+---------------------
+
+``signoff run signoff/vtu.toml -j 8`` on r17 passed 28 checks, with the record of figures the one open item (no
+row in ``runs/signoff.csv`` yet)::
+
+    PASS  slack        36 of 36 items passed, 674 s
+    PASS  ir           2 of 2 items passed, 1864 s
+    PASS  drc          3 of 3 items passed, 2130 s
+    OPEN  record       0 of 1 items passed, 0 s
+    figures: ... power_mw=110.11 period_ns=0.941 setup_slack_ns=0.047226 hold_slack_ns=0.006968 ...
+    SIGNOFF OPEN vtu (not signed off): 28 passed; open: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Timing through the SRAMs rests on their typical views with a 10% derate, so those slacks are estimates.
