@@ -86,14 +86,14 @@ the run meant to cover it is then named in brackets.
      - medium
      - None needed, since budgets count from the mean arrival at the port
        registers. The clock pin moved to the middle of the south edge.
-     - not yet covered (clock report after clock tree synthesis)
+     - run s2: insertion delay 298 ps, port registers within 24.1 ps of their mean (own port clock check)
    * - R10
      - 2,546 SRAM input pins need hold repair at FF, and banning every
        fractional drive bars the HB hold cells.
      - medium
      - SRAM clocks about 60 ps ahead of their launching registers. HB cells
        allowed.
-     - not yet covered (first routed run)
+     - run r16 and s2: 11,686 hold buffers, most on shift paths, and +7.0 ps hold slack at FF
    * - R11
      - Two 46.8 um macros and the north band fill the core height, and the
        bank channels are too narrow for their logic.
@@ -107,7 +107,7 @@ the run meant to cover it is then named in brackets.
      - note
      - Straps alternate in direction (M5 vertical, M8 horizontal, M9
        vertical) and join where they cross.
-     - not yet covered (sign-off grid and IR checks)
+     - run s2: sign-off grid check passes and the static drop is 2.63% on the worst rail
    * - R13
      - A fill arrives while the four misses it answers wait in the park
        write queue behind twelve other elements. The entry's list is empty,
@@ -153,4 +153,4 @@ the run meant to cover it is then named in brackets.
      - medium
      - Assertion and release both pass a two-flop synchronizer without
        asynchronous clear. Reset pulses last at least three cycles.
-     - not yet covered
+     - run s2: the sign-off crossings check (reset scheme) and the four-state reset check

@@ -12,7 +12,7 @@ against a segment table of 128 descriptors, translated through a banked
 translation cache, and returned with its element tag and a status.
 
 The block is implemented flat in ASAP7 at 1.0625 GHz (941 ps), with 12 SRAMs
-and about 68,000 placed standard cells (run r06), against the plan's 50,000.
+and about 62,800 placed standard cells (run s2), against the plan's 50,000.
 Port signals, field layouts and registers are described in :doc:`interface`,
 and the notes for the chip integrator in :doc:`integration`. The protocol
 models that checked the miss handling rules are described in

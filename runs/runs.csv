@@ -16,3 +16,5 @@ r14,as r13 with denser M8 and edge memory grids,8,gds,57183,62822,51.9,55,40.7,0
 r15,as r14 with a 5 ps hold margin after routing,8,gds,57183,62822,51.9,55,40.7,0.0,10.6,0.2,0,47470,r14.rst
 r16,as r15 with hold repair of missed ends only,8,gds,57183,62822,51.9,55,40.7,0.0,6.2,0.2,0,47470,r14.rst
 r17,as r16 rebuilt from synthesis,8,signoff,57183,62822,51.9,55,40.7,0.0,6.2,0.2,0,47470,r14.rst
+s1,913b9cc clean checkout,8,signoff,57171,62822,51.9,55,30.5,0.0,6.2,0.2,0,47470,s1_s2.rst
+s2,132c424 clean checkout,8,signoff,57171,62822,51.9,55,47.2,0.0,7.0,0.2,0,47470,s1_s2.rst

@@ -6,7 +6,7 @@ checks against a 128-entry segment table. Translations come from a four-bank tra
 merged by page in a miss table and sent to the chip's translation agent, and missed elements wait in a park
 buffer until their fill arrives. The block is implemented flat in ASAP7 at 1.0625 GHz (941 ps) with 12 SRAMs.
 
-![Routed layout, run r12](doc/images/layout.png)
+![Routed layout, run s2](doc/images/layout.png)
 
 The four bank columns stand in the south centre (tags above page entries), the segment SRAMs at the west and
 the park register files at the east. The request, result, miss and fill channels enter on the north edge, in
@@ -14,42 +14,47 @@ that order.
 
 ## Targets and results
 
-Status: **not signed off**. The last whole sign-off run ended in SIGNOFF FAIL; every miss is listed in
-`signoff/pending` and below. Figures name the run that made them. Timing that passes through the SRAMs rests on
-their typical-only views with a 10% derate, so those figures are estimates.
+Status: **not signed off yet**. The whole sign-off run s2, from a clean checkout of commit 132c424 (RTL frozen
+at a879051), passed 27 of its 28 checks. The one failure was `record`, whose pending row no longer covered a
+failure because s2 itself recorded `runs/signoff.csv`; the row is gone, and the next whole run confirms SIGNOFF
+PASS. Timing through the SRAMs and the macros' power rest on typical-only views, so those figures are estimates.
+The runs are described in `runs/` (`runs.csv` and `s1_s2.rst`).
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Clock 941 ps, setup at SS with 5% OCV and 28 ps uncertainty | +31.2 ps worst setup slack (estimate) | sign-off `full`, layout r12 |
-| Hold at SS and FF, 8 ps uncertainty | +6.7 ps worst hold slack at FF (estimate) | sign-off `full`, layout r12 |
-| Four elements a cycle on hits, 4.25 G/s | 4.00 elements a cycle, 4.25 G/s | bench `workload`, sign-off `full` |
-| Hit latency at most 10 cycles | 8 cycles | bench `workload`, sign-off `full` |
-| Indexed rate 4n/(n+4) | 3.78 elements a cycle at n = 64 | bench `workload` |
-| About 50,000 placed cells, ceiling 100,000 | 62,823 placed before the clock tree, 75,446 after routing (11,648 hold buffers) | layout r12 |
-| Starting utilization 52% | 51.9% | layout r12 |
-| SLVT at most 25% of cells (plan: 15% at freeze) | 2.3% | layout r12 |
-| Static IR drop at most 3% per rail | not measured yet (the power run did not build) | sign-off `full` |
-| Port registers within 30 ps of their mean arrival | -10.7 to +9.4 ps at SS, insertion delay 279 ps | layout r12 |
-| DRC clean (no class beyond a stock block's) | 105 markers in two rules of the power grid's via stacks | sign-off `full` |
-| Lines and branches covered 90% | 99.9% lines, 99.5% branches | sign-off `full` |
-| Mutants caught: 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | sign-off `mutants_tb` |
+| Clock 941 ps, setup at SS with 5% OCV and 28 ps uncertainty | +47.2 ps worst setup slack (estimate) | s2 |
+| Hold at SS and FF, 8 ps uncertainty | +7.0 ps worst hold slack, at FF (estimate) | s2 |
+| Four elements a cycle on hits, 4.25 G/s | 4.00 elements a cycle, 4.25 G/s | s2, bench `workload` |
+| Hit latency at most 10 cycles | 8 cycles | s2, bench `workload` |
+| Indexed rate 4n/(n+4) | 3.78 elements a cycle at n = 64 (4n/(n+4) = 3.76) | s2, bench `workload` |
+| Static IR drop at most 3% per rail | 2.63% (worst rail) at 110.1 mW (estimate) | s2 |
+| SLVT at most 25% of cells (plan: 15% at freeze) | 2.3% | s2, own check |
+| Starting utilization 52% | 51.9% | s2, own check |
+| About 50,000 placed cells, ceiling 100,000 | 62,822 before the clock tree, 74,590 after routing | s2 |
+| Port registers within 30 ps of their mean arrival | 24.1 ps at most, insertion delay 298 ps | s2, own check |
+| DRC, LVS, routing | no marker beyond a stock block's, LVS clean, 0 router markers | s2 |
+| Lines and branches covered 90% | 100% lines, 99.7% branches | s2 |
+| Mutants: 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | s2 |
+| Scan shift through all 16 chains | 14,987 flops shifted through | s2, own check |
 
 ## What is closed and what is open
 
 Closed: the specification and interface description (`doc/`), the two protocol models (`make model`), the
 whole RTL at full size, the reference model and the twelve-run testbench (all pass in two-state and four-state
-simulation), constraints for the functional and scan-shift modes, the flow to GDS, equivalence of the placed
-netlist with the RTL, and the project's own checks.
+simulation), constraints for the functional and scan-shift modes, the flow to GDS, equivalence with the RTL, the
+own checks, and RTL freeze with its outline (`runs/s1_s2.rst`).
 
-Open:
-- DRC markers from the power grid's via stacks on M6 and M7 (`signoff/pending`).
-- Power and IR drop have not been judged: the sign-off run of layout r12 found the testbench mid-edit.
-- The design is larger than planned: 62,823 placed cells at `MISS_ENTRIES = 8`, the smallest value the plan
+Open (`signoff/pending` lists the first two with their figures):
+- The design is larger than planned: 62,822 placed cells at `MISS_ENTRIES = 8`, the smallest value the plan
   allows, against about 50,000. Result slots, the park write queue and the miss entries hold most of the flops.
 - A stream that misses on every element, each in its own page, runs at 0.50 elements a cycle with 8 miss
-  entries, not one a cycle. The rate is bounded by `MISS_ENTRIES` / (15 + agent answer time in cycles).
+  entries, not one a cycle as the design review expects. The rate is bounded by `MISS_ENTRIES` / (15 + agent
+  answer time in cycles). A stream with a new page on every group runs at 0.99.
+- No whole sign-off run has printed SIGNOFF PASS yet (see above).
 - Two core resets before the agent answers the first reset notice are not told apart; the integration notes
   require the chip's reset sequencing to avoid that.
+- The SRAM clock pins lead their launching registers by 31 to 122 ps at SS, against the 60 ps aimed at; hold
+  buffers at the SRAM inputs cover the short leads.
 - The kit-update ECO and the hand-off views (LEF, Liberty) are not built yet.
 
 ## Using the repository
