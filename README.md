@@ -20,7 +20,7 @@ failure because s2 itself recorded `runs/signoff.csv`; the row is gone, and the 
 PASS. Timing through the SRAMs and the macros' power rest on typical-only views, so those figures are estimates.
 The runs are described in `runs/` (`runs.csv` and `s1_s2.rst`).
 
-| Target (the specification's) | Measured | Run |
+| Target (the specification's) | Measured | Run (commit 132c424) |
 |---|---|---|
 | Clock 941 ps, setup at SS with 5% OCV and 28 ps uncertainty | +47.2 ps worst setup slack (estimate) | s2 |
 | Hold at SS and FF, 8 ps uncertainty | +7.0 ps worst hold slack, at FF (estimate) | s2 |
