@@ -38,7 +38,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# The outline is worked out by the floorplan script from the start utilization and the aspect ratio.
+# The floorplan script works an outline out from the start utilization and the aspect ratio. The outline was
+# frozen with the RTL: a 2:1 die that 52% start utilization gave (die 307.908 x 154.170 um), so it is pinned
+# here and no rebuild drifts from it.
+export DIE_AREA = 0 0 307.908 154.170
+export CORE_AREA = 2.052 2.160 305.856 152.010
 export START_UTILIZATION = 52
 export DIE_ASPECT_RATIO = 0.5
 export NORTH_BAND = 44
