@@ -16,6 +16,10 @@ CHECK_LIBERTY := $(foreach vt,LVT RVT SLVT,$(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(v
 layout_check = mkdir -p $(dir $(2)) && ( env $(3) $(LAYPNR) -exit $(1) >$(2) 2>&1; status=$$?; \
   grep -v -E '^(read |wrote |generated-by|\[INFO |\[WARNING STA-11(22|40)\])' $(2) | tail -40; exit $$status )
 
+# Damage a layout database for a bad case
+# $(call layout_edit,SCRIPT,LOG,VARIABLES) is one shell command.
+layout_edit = mkdir -p $(dir $(2)) && ( env $(3) $(LAYPNR) -exit $(1) >$(2) 2>&1 || { tail -20 $(2); exit 1; } )
+
 # Write a netlist from a layout database
 # $(call layout_netlist,ODB,NETLIST,VARIABLES): taps, fill and decaps, which have no function, are left out, and so
 # are the ports that DROP_PORTS matches.

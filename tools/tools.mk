@@ -1,12 +1,12 @@
 # Tools
 
 GATESYN ?= gatesyn
-LAYPNR ?= /usr/local/bin/laypnr
+LAYPNR ?= laypnr
 OPENROAD_VIEWER ?= openroad
 NUM_CORES ?= 8
 
 # Layout steps run on the layout tool
-export OPENROAD_EXE := $(LAYPNR)
+export OPENROAD_EXE := $(shell command -v $(LAYPNR))
 
 # Clock tree options
 # A skew bound of 40 ps keeps the port registers inside the 30 ps that the specification allows around the mean,
