@@ -55,9 +55,8 @@ check-place-case:
 	$(call expect_failure,check-place-case-constraints,$(call layout_check,$(CHECKS_ROOT)/checks/constraint_check.tcl,\
 	  $(CHECKS_BUILD)/place_case/constraints.log,LIB_FILES='$(CHECK_LIBERTY)' ODB=$(CHECK_PLACED) \
 	  SDC=$(CASES)/constraints_bad/vtu_func.sdc SCAN_CUT=1 REPORT_DIR=$(CHECKS_BUILD)/place_case))
-	@mkdir -p $(CHECKS_BUILD)/place_case
-	@ODB=$(CHECK_PLACED) DAMAGED=$(CHECKS_BUILD)/place_case/damaged.odb \
-	  $(LAYPNR) -exit $(CASES)/place_bad/damage.tcl >$(CHECKS_BUILD)/place_case/damage.log 2>&1
+	@$(call layout_edit,$(CASES)/place_bad/damage.tcl,$(CHECKS_BUILD)/place_case/damage.log,\
+	  ODB=$(CHECK_PLACED) DAMAGED=$(CHECKS_BUILD)/place_case/damaged.odb)
 	$(call expect_failure,check-place-case-layout,$(call layout_check,$(CHECKS_ROOT)/checks/place_checks.tcl,\
 	  $(CHECKS_BUILD)/place_case/layout.log,ODB=$(CHECKS_BUILD)/place_case/damaged.odb))
 
@@ -116,9 +115,8 @@ check-port-clock:
 
 check-port-clock-case:
 	@test -f $(CHECKS_FLOW)/4_cts.odb || { echo "FAIL check-port-clock-case: not run, there is no $(CHECKS_FLOW)/4_cts.odb yet"; exit 1; }
-	@mkdir -p $(CHECKS_BUILD)/port_clock_case
-	@ODB=$(CHECKS_FLOW)/4_cts.odb DAMAGED=$(CHECKS_BUILD)/port_clock_case/late.odb \
-	  $(LAYPNR) -exit $(CASES)/port_clock_bad/late_flop.tcl >$(CHECKS_BUILD)/port_clock_case/late.log 2>&1
+	@$(call layout_edit,$(CASES)/port_clock_bad/late_flop.tcl,$(CHECKS_BUILD)/port_clock_case/late.log,\
+	  ODB=$(CHECKS_FLOW)/4_cts.odb DAMAGED=$(CHECKS_BUILD)/port_clock_case/late.odb)
 	$(call expect_failure,check-port-clock-case,$(call layout_check,$(CHECKS_ROOT)/checks/port_clock_skew.tcl,\
 	  $(CHECKS_BUILD)/port_clock_case/skew.log,LIB_FILES='$(CHECK_LIBERTY)' \
 	  ODB=$(CHECKS_BUILD)/port_clock_case/late.odb SDC=$(CHECKS_FLOW)/4_cts.sdc PLATFORM_DIR=$(ASAP7)))
