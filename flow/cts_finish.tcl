@@ -124,6 +124,9 @@ dict for {name pins} $sram_pins {
 }
 foreach line $report { puts "clock tree: $line" }
 
+# Stitch the chains again along the tree
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # Time against the built tree
 # The SDC counts port budgets from the registers' mean clock arrival once it knows the tree is built.
 set ::clock_tree_built 1

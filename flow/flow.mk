@@ -27,7 +27,7 @@ cts: $(FLOW_BUILD)/4_cts.def
 route: $(FLOW_BUILD)/5_route.def
 eco: $(FLOW_BUILD)/5_eco.def
 final: $(FLOW_BUILD)/6_final.gds
-picture: $(VTU_ROOT)/doc/images/placement.png
+picture: $(FLOW_BUILD)/placement.png
 layout-picture: $(VTU_ROOT)/doc/images/layout.png
 
 # Write a stage's database and DEF
@@ -80,7 +80,7 @@ define restore_stage
 endef
 
 # Clock tree, SRAM clocks and repair at both corners
-CTS_SCRIPTS = $(addprefix $(VTU_ROOT)/flow/,cts_prepare.tcl cts_finish.tcl clock_arrival.tcl clock_report.tcl) \
+CTS_SCRIPTS = $(addprefix $(VTU_ROOT)/flow/,cts_prepare.tcl cts_finish.tcl scan_order.tcl clock_arrival.tcl clock_report.tcl) \
   $(VTU_ROOT)/tools/tools.mk
 $(STAMPS)/cts.sum: $(FLOW_BUILD)/3_place.def FORCE
 	$(call content_stamp,$@,$(STAMPS)/place.sum $(CTS_SCRIPTS),)
@@ -129,18 +129,21 @@ $(FLOW_BUILD)/6_final.gds: $(STAMPS)/final.sum
 	@head -3 $(FLOW_BUILD)/6_summary.rpt
 
 # Layout picture
+# The drawing is cut to 32 colours, which keeps the committed picture near 130 KB.
 $(VTU_ROOT)/doc/images/layout.png: $(FLOW_BUILD)/6_final.gds $(VTU_ROOT)/flow/layout_picture.tcl
 	mkdir -p $(dir $@)
-	DEF=$(FLOW_BUILD)/6_final.def IMAGE=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD_VIEWER) -no_splash -exit $(VTU_ROOT)/flow/layout_picture.tcl >$(FLOW_BUILD)/layout_picture.log 2>&1 \
-	  || { tail -20 $(FLOW_BUILD)/layout_picture.log; exit 1; }
+	DEF=$(FLOW_BUILD)/6_final.def IMAGE=$(FLOW_BUILD)/layout_full.png PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD_VIEWER) -no_splash -exit $(VTU_ROOT)/flow/layout_picture.tcl \
+	  >$(FLOW_BUILD)/layout_picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/layout_picture.log; exit 1; }
+	convert $(FLOW_BUILD)/layout_full.png -colors 32 png8:$@
 
 # Whole sign-off of the final layout
 signoff-run: $(FLOW_BUILD)/6_final.gds $(VTU_ROOT)/doc/images/layout.png
 	cd $(VTU_ROOT) && signoff run signoff/vtu.toml -j $(SIGNOFF_JOBS) --out build/signoff/full
 
 # Placement picture
-$(VTU_ROOT)/doc/images/placement.png: $(FLOW_BUILD)/3_place.def $(VTU_ROOT)/flow/picture.tcl
+# It is a working picture and stays in the build folder.
+$(FLOW_BUILD)/placement.png: $(FLOW_BUILD)/3_place.def $(VTU_ROOT)/flow/picture.tcl
 	mkdir -p $(dir $@)
 	DEF=$< IMAGE=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD_VIEWER) -no_splash -exit $(VTU_ROOT)/flow/picture.tcl >$(FLOW_BUILD)/picture.log 2>&1 \
