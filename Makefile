@@ -11,6 +11,8 @@ THREADS ?= 8
 -include model/model.mk
 -include tools/equiv.mk
 -include checks/checks.mk
+-include eco/kit.mk
+-include flow/sram_clock.mk
 
 .PHONY: help test bench early signoff
 
