@@ -13,6 +13,7 @@ THREADS ?= 8
 -include checks/checks.mk
 -include eco/kit.mk
 -include flow/sram_clock.mk
+-include handoff/views.mk
 
 .PHONY: help test bench early signoff
 
@@ -20,6 +21,7 @@ help:
 	@echo "make test      checks that CI runs (lock, design, bench, flow to global placement, equivalence, early sign-off)"
 	@echo "make bench     the testbench runs through the sign-off command"
 	@echo "make model     the protocol models"
+	@echo "make views     hand-off views of the ECO'd block into build/views; make check-views reads them back"
 	@echo "make signoff   every level from a clean checkout to GDS, then the whole sign-off"
 
 # Every level to GDS, then the whole sign-off and the own checks

@@ -99,29 +99,92 @@ must be budgeted by the chip. The plan estimates that the block draws about
 Hand-off views
 --------------
 
-The hand-off to chip integration consists of these views of the signed-off
-block:
+The block is handed over as it stands after the kit update, which is taken
+as an ECO on the frozen database. ``make views`` builds the views into
+``build/views/`` from the ECO's database (``VIEWS_SOURCE``, by default
+``build/eco``), and it copies the frozen database that the ECO started from
+(``FROZEN_DIR``, by default ``build/flow``) into ``build/views/frozen/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 16 24 42 18
 
    * - View
-     - Content
+     - File
+     - How it is made
+     - Corners and modes
    * - GDS
-     - Layout with the macros merged
-   * - LEF
-     - Abstract: outline, pins, M9 supply straps and routing blockages
-   * - Liberty
-     - Timing model for each corner (SS, TT, FF)
+     - ``vtu.gds``
+     - The ECO's layout, with the macros merged
+     - All
+   * - Abstract
+     - ``vtu.lef``
+     - Written from the ECO's database. It holds the outline, the pins and
+       the M9 supply straps, and every layer that the block uses is blocked
+       over its whole area.
+     - All
+   * - Timing model
+     - ``vtu_SS.lib``, ``vtu_FF.lib``
+     - Written from the ECO's database and the corner's parasitics, one
+       corner in each session, with the functional constraints less their
+       driving cells
+     - SS and FF, ``func``
    * - Netlist
-     - Verilog netlist after routing, with the scan chains
-   * - SPEF
-     - Extracted parasitics
-   * - SDC
-     - Constraints of the ``func`` and ``shift`` modes
+     - ``vtu.v``
+     - The ECO's routed netlist, with the scan chains
+     - All
+   * - Parasitics
+     - ``vtu_SS.spef``, ``vtu_TT.spef``, ``vtu_FF.spef``
+     - Extracted with the kit update's rules. The rules describe one
+       corner, so the three files hold the same wires.
+     - SS, TT and FF
+   * - Constraints
+     - ``vtu_func.sdc``, ``vtu_shift.sdc``
+     - The mode's constraints, read against the built clock tree at SS and
+       FF and written out. Each port budget names its reference register,
+       so the files source no script.
+     - ``func`` and ``shift``
+   * - Frozen database
+     - ``frozen/vtu.odb``, ``.def``, ``.v`` and ``.gds``
+     - Copied from the flow's final stage. The ``.odb`` opens only in the
+       flow's layout tool, and other tools read the DEF.
+     - All
 
-The Makefile builds the GDS and the SPEF at the end of the flow. It does not
-yet build the abstract, the timing models or the hand-off netlist and SDC.
-The kit update is taken as an ECO on the frozen database, and both the ECO'd
-views and the frozen database are handed over.
+Load each timing model at its own corner, because both contain a cell named
+``vtu``. The arcs include the clock tree's insertion delay. The models carry
+no clock uncertainty, so you add your own. Their delays are nominal and take
+the derates of your constraints, while their setup and hold constraints
+already hold the block's own derates of 5% on cells and wires and 10% on the
+SRAMs. The block's driving cells are left out of the models, so your own
+drivers are not counted twice. The models ignore the block's path exceptions
+that name an end point, so they time the scan outputs, which the functional
+mode cuts.
+
+``make check-views`` reads every view back. It loads the abstract over the
+kit's technology and compares its outline with the DEF's die and its pins
+with the block's ports. It loads each model and compares its ports, and it
+reads both modes' constraints at every corner with the netlist and the
+corner's parasitics, which must annotate every net that has a load. It then
+times each model in a wrapper and the netlist flat, with the same
+constraints, at two conditions: ports driven with 0 ps edges into 5 fF, and
+with 40 ps edges into 20 fF. For each input the model's setup and hold
+constraints are compared with the flat required times at its first register,
+and for each output the clock-to-output delay with the flat arrival. Ports
+under a path exception or case analysis (the resets, ``scan_en`` and the scan
+ports) are left out. Every value must agree within 5 ps, which is half a
+percent of the period. Model and flat timing come from the same timer, so
+they differ only where the model interpolates its tables and where it
+follows an input's edge rate more coarsely than flat timing. At 80 to 160 ps
+edges the setup constraints of some APB and fill inputs were up to 6 ps
+short of flat timing, so leave that margin where your drivers are slow.
+``make check-views-case`` delays one setup arc of a model by 50 ps and
+passes only when the check fails on it.
+
+The 12 SRAMs have typical Liberty views only, which serve at every corner.
+Every figure that passes through an SRAM is therefore an estimate, derated
+by 10% either way in place of 5%. In the models these are the setup
+constraints of ``req_valid`` and ``req_data[158:152]``, whose first register
+is the segment table's SRAM. The rest of the port timing starts and ends at
+registers. Inside the block, the SRAMs' read and write paths and the hold
+margins at their pins rest on the same views, and so does the models'
+minimum period wherever such a path limits it.

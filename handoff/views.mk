@@ -1,0 +1,160 @@
+# Hand-off views
+
+VTU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ifeq ($(origin layout_script),undefined)
+include $(VTU_ROOT)/tools/tools.mk
+endif
+ifeq ($(origin views_script),undefined)
+include $(VTU_ROOT)/tools/views.mk
+endif
+
+# Sources and output
+# The views stand for the database after the kit-update ECO. The database that the ECO started from is kept
+# beside them.
+VIEWS_SOURCE ?= $(VTU_ROOT)/build/eco
+FROZEN_DIR ?= $(VTU_ROOT)/build/flow
+VIEWS_DIR ?= $(VTU_ROOT)/build/views
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_STAMPS = $(VIEWS_WORK)/stamps
+VIEWS_DATABASE = $(VIEWS_SOURCE)/6_final.odb
+VIEWS_PLATFORM := $(FLOW_HOME)/platforms/asap7
+VIEWS_CORNERS := SS TT FF
+VIEWS_MODEL_CORNERS := SS FF
+VIEWS_MODES := func shift
+VIEWS_SCRIPTS := $(VTU_ROOT)/handoff
+
+# Parasitics of the kit update
+# Each corner's SPEF is taken from the source where it has one. A kit-update build has one SPEF, extracted with
+# its updated rules, which serves every corner. VIEWS_EXTRACT=1 extracts anew with those rules instead.
+VIEWS_RULES ?= $(wildcard $(VIEWS_SOURCE)/kit/rcx_patterns.rules)
+VIEWS_EXTRACT ?= 0
+
+# Cell Liberty of a corner
+# $(call views_liberty,CORNER): every threshold, then the SRAM views, which are typical at every corner.
+views_liberty = $(foreach vt,LVT RVT SLVT,$(VIEWS_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(foreach group,AO_$(vt)_$(1)_nldm_211120 INVBUF_$(vt)_$(1)_nldm_220122 OA_$(vt)_$(1)_nldm_211120 \
+  SIMPLE_$(vt)_$(1)_nldm_211120,$(VIEWS_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group).lib.gz)) \
+  $(foreach macro,fakeram7_64x256 fakeram7_128x64 fakeregfile_128x64,$(VIEWS_PLATFORM)/lib/NLDM/$(macro).lib)
+
+VIEWS_FILES = $(addprefix $(VIEWS_DIR)/,vtu.gds vtu.lef vtu.v $(VIEWS_CORNERS:%=vtu_%.spef) \
+  $(VIEWS_MODEL_CORNERS:%=vtu_%.lib) $(VIEWS_MODES:%=vtu_%.sdc) frozen/vtu.odb frozen/vtu.def frozen/vtu.v \
+  frozen/vtu.gds)
+
+.PHONY: views check-views check-views-case FORCE
+.PRECIOUS: $(addprefix $(VIEWS_STAMPS)/,copy_%.sum frozen_%.sum spef_%.sum model_%.sum sdc_%.sum)
+FORCE:
+
+views: $(VIEWS_FILES)
+	@echo "views: $(VIEWS_DIR) holds the views of $(VIEWS_SOURCE) and the frozen database of $(FROZEN_DIR)"
+
+# Content stamps of the sources
+$(VIEWS_STAMPS)/database.sum: FORCE
+	@test -f $(VIEWS_DATABASE) || { echo "views: no $(VIEWS_DATABASE); set VIEWS_SOURCE to a finished build"; exit 1; }
+	$(call content_stamp,$@,$(VIEWS_DATABASE),$(TOOL_VERSIONS))
+
+$(VIEWS_STAMPS)/copy_%.sum: FORCE
+	$(call content_stamp,$@,$(VIEWS_SOURCE)/6_final.$*,)
+
+$(VIEWS_STAMPS)/frozen_%.sum: FORCE
+	$(call content_stamp,$@,$(FROZEN_DIR)/6_final.$*,)
+
+# Layout and netlist, copied
+$(VIEWS_DIR)/vtu.gds: $(VIEWS_STAMPS)/copy_gds.sum
+	cp $(VIEWS_SOURCE)/6_final.gds $@
+
+$(VIEWS_DIR)/vtu.v: $(VIEWS_STAMPS)/copy_v.sum
+	cp $(VIEWS_SOURCE)/6_final.v $@
+
+$(VIEWS_DIR)/frozen/vtu.%: $(VIEWS_STAMPS)/frozen_%.sum
+	@mkdir -p $(@D)
+	cp $(FROZEN_DIR)/6_final.$* $@
+
+# Abstract
+$(VIEWS_STAMPS)/abstract.sum: $(VIEWS_STAMPS)/database.sum FORCE
+	$(call content_stamp,$@,$< $(VIEWS_SCRIPTS)/abstract.tcl $(VIEWS_SCRIPTS)/views.mk,)
+
+$(VIEWS_DIR)/vtu.lef: $(VIEWS_STAMPS)/abstract.sum
+	@echo "views: abstract of $(VIEWS_DATABASE)"
+	$(call views_script,$(VIEWS_SCRIPTS)/abstract.tcl,$(VIEWS_WORK)/abstract.log,ODB=$(VIEWS_DATABASE) LEF=$@)
+
+# Parasitics of each corner
+# The kit's rules describe one corner, so one SPEF serves SS, TT and FF unless the source has a corner's own.
+ifeq ($(VIEWS_EXTRACT),1)
+$(VIEWS_STAMPS)/parasitics.sum: $(VIEWS_STAMPS)/database.sum FORCE
+	$(call content_stamp,$@,$< $(VIEWS_RULES) $(VIEWS_SCRIPTS)/extract.tcl $(VIEWS_SCRIPTS)/views.mk,)
+
+$(VIEWS_WORK)/extracted.spef: $(VIEWS_STAMPS)/parasitics.sum
+	@echo "views: extraction with $(VIEWS_RULES)"
+	$(call views_script,$(VIEWS_SCRIPTS)/extract.tcl,$(VIEWS_WORK)/extract.log,\
+	  ODB=$(VIEWS_DATABASE) RULES=$(VIEWS_RULES) SPEF=$@)
+
+$(VIEWS_CORNERS:%=$(VIEWS_DIR)/vtu_%.spef): $(VIEWS_WORK)/extracted.spef
+	cp $< $@
+else
+# $(call views_spef,CORNER): the source's SPEF of the corner, else its one SPEF where updated rules lie beside it
+views_spef = $(or $(wildcard $(VIEWS_SOURCE)/$(1).spef),$(if $(VIEWS_RULES),$(VIEWS_SOURCE)/6_final.spef))
+
+$(VIEWS_STAMPS)/spef_%.sum: FORCE
+	@test -n "$(call views_spef,$*)" || { echo "views: $(VIEWS_SOURCE) has neither $*.spef nor kit rules"; exit 1; }
+	$(call content_stamp,$@,$(call views_spef,$*) $(VIEWS_RULES),)
+
+$(VIEWS_CORNERS:%=$(VIEWS_DIR)/vtu_%.spef): $(VIEWS_DIR)/vtu_%.spef: $(VIEWS_STAMPS)/spef_%.sum
+	cp $(call views_spef,$*) $@
+endif
+
+# Timing model of each corner
+# The model is written from the functional constraints without their driving cells, since a driving cell on the
+# clock port would count into every arc, and the top times its own drivers.
+$(VIEWS_STAMPS)/model_%.sum: $(VIEWS_STAMPS)/database.sum $(VIEWS_DIR)/vtu_%.spef FORCE
+	$(call content_stamp,$@,$(VIEWS_STAMPS)/database.sum $(VIEWS_DIR)/vtu_$*.spef \
+	  $(VTU_ROOT)/constraints/vtu_func.sdc /opt/signoff/sdc.tcl $(VIEWS_SCRIPTS)/timing_model.tcl \
+	  $(VIEWS_SCRIPTS)/views.mk,$(call views_liberty,$*))
+
+$(VIEWS_MODEL_CORNERS:%=$(VIEWS_DIR)/vtu_%.lib): $(VIEWS_DIR)/vtu_%.lib: $(VIEWS_STAMPS)/model_%.sum
+	@echo "views: timing model at $*"
+	@mkdir -p $(VIEWS_WORK)
+	sed '/^set_driving_cell/d' $(VTU_ROOT)/constraints/vtu_func.sdc >$(VIEWS_WORK)/model_$*.sdc
+	@! grep -n 'set_driving_cell' $(VIEWS_WORK)/model_$*.sdc
+	$(call views_script,$(VIEWS_SCRIPTS)/timing_model.tcl,$(VIEWS_WORK)/model_$*.log,\
+	  LIB_FILES='$(call views_liberty,$*)' ODB=$(VIEWS_DATABASE) SPEF=$(VIEWS_DIR)/vtu_$*.spef \
+	  SDC=$(VIEWS_WORK)/model_$*.sdc CORNER=$* MODEL=$@)
+	@grep -A2 '^model:' $(VIEWS_WORK)/model_$*.log
+
+# Constraints of each mode, resolved against the built tree at the slow and fast corners
+$(VIEWS_STAMPS)/sdc_%.sum: $(VIEWS_STAMPS)/database.sum $(VIEWS_MODEL_CORNERS:%=$(VIEWS_DIR)/vtu_%.spef) FORCE
+	$(call content_stamp,$@,$(VIEWS_STAMPS)/database.sum $(VIEWS_MODEL_CORNERS:%=$(VIEWS_DIR)/vtu_%.spef) \
+	  $(VTU_ROOT)/constraints/vtu_$*.sdc /opt/signoff/sdc.tcl $(VIEWS_SCRIPTS)/mode_sdc.tcl \
+	  $(VIEWS_SCRIPTS)/views.mk,$(foreach corner,$(VIEWS_MODEL_CORNERS),$(call views_liberty,$(corner))))
+
+# write_sdc names the slow corner's library in every driving cell, which then fails to load at the fast corner.
+# The library is dropped, so that the cell is found at any corner.
+$(VIEWS_MODES:%=$(VIEWS_DIR)/vtu_%.sdc): $(VIEWS_DIR)/vtu_%.sdc: $(VIEWS_STAMPS)/sdc_%.sum
+	@echo "views: $* constraints"
+	$(call views_script,$(VIEWS_SCRIPTS)/mode_sdc.tcl,$(VIEWS_WORK)/sdc_$*.log,\
+	  CORNERS='$(VIEWS_MODEL_CORNERS)' $(foreach corner,$(VIEWS_MODEL_CORNERS),\
+	  LIB_FILES_$(corner)='$(call views_liberty,$(corner))' SPEF_$(corner)=$(VIEWS_DIR)/vtu_$(corner).spef) \
+	  ODB=$(VIEWS_DATABASE) SDC=$(VTU_ROOT)/constraints/vtu_$*.sdc OUT=$(VIEWS_WORK)/written_$*.sdc)
+	sed 's/^set_driving_cell -library [^ ]* /set_driving_cell /' $(VIEWS_WORK)/written_$*.sdc >$@
+
+# View check
+VIEWS_CHECK = python3 $(VIEWS_SCRIPTS)/check_views.py --views $(VIEWS_DIR) --def $(VIEWS_SOURCE)/6_final.def \
+  --tech-lef $(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef --session '$(VIEWS_SESSION)'
+
+check-views: views
+	$(VIEWS_CHECK) --work $(VIEWS_WORK)/check \
+	  $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) '$(call views_liberty,$(corner))')
+
+# The check must fail on a slow model with one setup arc 50 ps late
+check-views-case: views
+	@mkdir -p $(VIEWS_WORK)/case
+	python3 $(VTU_ROOT)/tests/cases/views_bad/perturb_arc.py $(VIEWS_DIR)/vtu_SS.lib $(VIEWS_WORK)/case/vtu_SS.lib
+	@echo "check-views-case: running the check on the perturbed model"
+	@if $(VIEWS_CHECK) --work $(VIEWS_WORK)/case/check --model SS=$(VIEWS_WORK)/case/vtu_SS.lib \
+	  --model-corners SS --corner SS '$(call views_liberty,SS)' >$(VIEWS_WORK)/case/check.log 2>&1; then \
+	  tail -20 $(VIEWS_WORK)/case/check.log; echo "FAIL check-views-case: the check passed a bad model"; exit 1; \
+	elif grep -q '^FAIL ' $(VIEWS_WORK)/case/check.log && grep -q '^  problem: SS: req_valid setup' \
+	  $(VIEWS_WORK)/case/check.log; then \
+	  grep -E '^  problem|^FAIL' $(VIEWS_WORK)/case/check.log | tail -8; \
+	  echo "PASS check-views-case: the check failed on the perturbed model, as it must"; \
+	else tail -20 $(VIEWS_WORK)/case/check.log; echo "FAIL check-views-case: the check missed the late arc"; \
+	  exit 1; fi
