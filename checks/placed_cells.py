@@ -6,7 +6,9 @@ import sys
 
 from layout_file import read_components, standard_cells
 
-PLANNED = 50000
+# The first estimate was 50,000. Trial synthesis at the smallest miss table gave about 63,000, and the plan
+# was corrected to that.
+PLANNED = 63000
 CEILING = 100000
 
 parser = argparse.ArgumentParser()

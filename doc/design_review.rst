@@ -25,10 +25,11 @@ the run meant to cover it is then named in brackets.
      - high
      - Park write queue of 28 places (7 per lane), reserved at issue and
        returned by hits. A stream that misses on few pages runs at one
-       element a cycle, one with a new page per element at about
-       ``MISS_ENTRIES`` / (15 + agent time).
+       element a cycle, one with a new page per element at the round-trip
+       bound ``MISS_ENTRIES`` / (14 + agent time).
      - ``full``: 0.991 elements a cycle on a cold stream with a new
-       page every four elements, 0.500 with a new page every element
+       page every four elements (at least 0.98 asserted), 0.500 with a
+       new page every element (the bound less 0.01 asserted)
    * - R2
      - After a page invalidate, new misses on the page merge into the old
        filled entry and take the stale frame. A fill fault left matchable

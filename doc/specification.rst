@@ -12,7 +12,9 @@ against a segment table of 128 descriptors, translated through a banked
 translation cache, and returned with its element tag and a status.
 
 The block is implemented flat in ASAP7 at 1.0625 GHz (941 ps), with 12 SRAMs
-and about 62,800 placed standard cells (run s2), against the plan's 50,000.
+and about 62,800 placed standard cells before the clock tree (run s3). The
+first estimate of 50,000 cells was corrected to 63,000 after trial synthesis
+at the smallest miss table allowed.
 Port signals, field layouts and registers are described in :doc:`interface`,
 and the notes for the chip integrator in :doc:`integration`. The protocol
 models that checked the miss handling rules are described in
@@ -166,10 +168,9 @@ Other traffic runs at these rates:
 * A stream in which every element misses, on a few pages, runs at one
   element a cycle, the write rate of the park buffer. The full run gave
   0.991 with a new page every four elements.
-* A stream with a new page for every element is limited by the miss entries
-  instead, to about ``MISS_ENTRIES`` / (15 + *a*) elements a cycle, where *a*
-  is the agent's answer time in cycles (see `Park buffer and miss
-  entries`_). The full run gave 0.500 with 8 entries.
+* A stream with a new page for every element is limited by the round trip
+  of the miss entries instead (see `Park buffer and miss entries`_). The
+  full run gave 0.500 with 8 entries.
 * A descriptor of *n* elements takes ceil(*n*/4) issue cycles, so short
   descriptors run below four elements a cycle (2.5 for descriptors of five
   elements).
@@ -253,7 +254,8 @@ The 64x256 macros have no write mask, so a fill reads its set, merges the new
 way and writes the set back in the next cycle. It holds the bank for two
 cycles. The macro views are typical only, and every figure that rests on them
 is an estimate. They are derated by 10% for timing, so a read takes 240 ps
-after the clock and setup and hold at the inputs are 55 ps. The testbench
+after the clock. Setup and hold at the inputs are 50 ps, which the derate
+leaves as they are. The testbench
 uses the project's own behavioural models of the three macros.
 
 Element addresses and checks
@@ -893,6 +895,126 @@ arrival. The clock pins of the SRAMs are placed on purpose about 60 ps ahead
 of the registers that launch their inputs (see `Hold at the SRAM inputs`_).
 ``apb_clk`` has a small tree of its own.
 
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The lead of an SRAM is the mean clock arrival of the registers that launch
+its inputs minus the arrival at its clock pin, both taken as late arrivals of
+the rising edge. Every input path of an SRAM shares its clock pin, so each
+slack at its pins moves with the lead one for one. An SRAM's lead is safe
+when it is no smaller than its lead at FF less its worst hold slack at FF,
+and no larger than its lead at SS plus its worst input setup slack at SS.
+
+The lower bound comes from hold at FF. The shortest input path, from
+``u_ctrl.result_data[4]`` through one inverter into a segment table, takes
+53 ps. Against it stand the 50 ps hold requirement, 8 ps of uncertainty and
+22 ps of derate on the launching clock, less 4 ps of common clock path, so
+that SRAM needs 26 ps of lead at FF. The upper bound comes from setup at SS.
+The longest register paths into the SRAMs take up to 680 ps from the clock
+pin, and with 28 ps of uncertainty, the 50 ps setup requirement and the
+derate of the SRAM clock branch they allow 161 ps of lead, at the high park
+register file. Taken over all twelve SRAMs, the band is therefore 26 ps at
+FF to 161 ps at SS. The read paths set no bound, because a larger lead
+starts them earlier. The path from the tag SRAM into the entry SRAM of bank 3
+limits only the difference of their two leads.
+
+The flow aims at 60 ps at SS, where the wires of the clock tree are a
+smaller part of the delay than at FF. A branch with a long wire after its
+buffer therefore keeps less of its lead at FF: the park register files keep
+about a third of it and the banks more than half. The entry SRAM of bank 3
+lies below the band at FF with 13 ps, since its tap came out late. Its own
+shortest input path is 97 ps long, so it needs no lead at all and meets hold
+with 34 ps.
+
+The figures below are those of run s3 with the sign-off extraction. The
+slacks are the worst of all paths that end at the SRAM's inputs or start at
+its outputs. Every SRAM meets setup and hold. ``make sram-clock-report``
+writes these figures for the final layout at both corners, from the flow's
+own extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 16 16 16
+
+   * - SRAM
+     - Lead SS (ps)
+     - Lead FF (ps)
+     - Input setup SS (ps)
+     - Read setup SS (ps)
+     - Input hold FF (ps)
+   * - ``u_bank_0.u_entry_ram``
+     - 77
+     - 41
+     - 121
+     - 511
+     - 44
+   * - ``u_bank_0.u_tag_ram``
+     - 63
+     - 40
+     - 121
+     - 105
+     - 37
+   * - ``u_bank_1.u_entry_ram``
+     - 69
+     - 38
+     - 116
+     - 534
+     - 28
+   * - ``u_bank_1.u_tag_ram``
+     - 66
+     - 35
+     - 128
+     - 119
+     - 28
+   * - ``u_bank_2.u_entry_ram``
+     - 75
+     - 37
+     - 150
+     - 539
+     - 39
+   * - ``u_bank_2.u_tag_ram``
+     - 70
+     - 39
+     - 188
+     - 150
+     - 40
+   * - ``u_bank_3.u_entry_ram``
+     - 34
+     - 13
+     - 37
+     - 436
+     - 34
+   * - ``u_bank_3.u_tag_ram``
+     - 60
+     - 33
+     - 75
+     - 37
+     - 34
+   * - ``u_park.u_park_high``
+     - 87
+     - 28
+     - 74
+     - 582
+     - 34
+   * - ``u_park.u_park_low``
+     - 89
+     - 34
+     - 279
+     - 277
+     - 47
+   * - ``u_seg_table.u_high``
+     - 119
+     - 60
+     - 56
+     - 680
+     - 44
+   * - ``u_seg_table.u_low``
+     - 123
+     - 64
+     - 55
+     - 641
+     - 38
+
 Resets
 ------
 
@@ -1121,14 +1243,48 @@ with 8, so the count is 8. It is also the hit-under-miss depth, the number
 of distinct pages that can be outstanding at the agent at once. The
 ``entry`` field of a miss request has 5 bits, enough for 24 entries.
 
-An entry is busy for about 15 cycles besides the agent's answer time *a*:
-its request, the fill compare, the cache write (4 cycles to its done pulse),
-the matchable window (3 cycles) and the refill of its pool place. A stream
-with a new page for every element therefore runs at about
-``MISS_ENTRIES`` / (15 + *a*) elements a cycle, and at most one. With 8
-entries this is about 0.5 element a cycle for an agent that answers in one
-cycle. A stream that misses on fewer pages merges into the entries and runs
-at the park write rate of one element a cycle.
+In a stream with a new page for every element, every entry is in use, and
+each new page waits on the unassigned list for the next entry that frees. An
+entry then comes back to the probe 14 + *a* cycles after it was allocated,
+where *a* is the agent's answer time, counted from the transfer of the miss
+request to the transfer of its fill. The round trip is made up as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Step
+     - Cycles
+   * - Miss request loaded into the miss output register after the probe,
+       and transferred
+     - 2
+   * - Agent's answer
+     - *a*
+   * - Fill register, with the compare in the next cycle
+     - 1
+   * - Cache write, from its acceptance in the cycle after the compare to
+       its done pulse
+     - 5
+   * - Matchable window after the done pulse (``LOOKUP_DRAIN_CYCLES``)
+     - 3
+   * - Release of the entry (rule 4)
+     - 1
+   * - Second probe of the oldest unassigned element, which takes the
+       entry from its refilled pool place
+     - 2
+   * - Round trip
+     - 14 + *a*
+
+Such a stream therefore runs at ``MISS_ENTRIES`` / (14 + *a*) elements a
+cycle, and never faster than the park write rate of one element a cycle. The
+testbench's agent presents each fill in the cycle after it takes the request,
+so *a* is 2, and with 8 entries the bound is 8 / 16 = 0.500 element a cycle.
+The full run requires at least the bound less 0.01. With more entries the
+stream stays somewhat below the bound, because a freed entry can wait in the
+allocation pool for the second probe of an unassigned element.
+
+A stream that misses on fewer pages merges into the entries and runs at the
+park write rate of one element a cycle. The full run requires at least 0.98.
 
 Result slots and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1193,9 +1349,9 @@ Hold at the SRAM inputs
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The 12 macros have 2,546 input pins besides their clocks. With zero clock
-skew, these inputs would miss hold at FF by about 26 ps (55 ps of derated
-hold and 8 ps of uncertainty). Placing the SRAM clock pins about 60 ps ahead
-of the registers that launch their inputs leaves a margin of about 34 ps
+skew, these inputs would miss hold at FF by about 21 ps (50 ps of hold and
+8 ps of uncertainty). Placing the SRAM clock pins about 60 ps ahead
+of the registers that launch their inputs leaves a margin of about 39 ps
 without hold buffers. The same offset gives the way compare in cycle 5 the
 60 ps back, since the read data appear that much earlier. The HB hold-buffer
 cells are allowed for whatever repair remains. These figures rest on the

@@ -13,6 +13,11 @@ module vtu_tb;
 
   localparam longint STALL_LIMIT = 20000;
 
+  // Cycles of the miss entry round trip besides the agent's answer, and the floors of the cold streams
+  localparam int MISS_ROUND_TRIP = 14;
+  localparam real MISS_RATE_TOLERANCE = 0.01;
+  localparam real PARK_WRITE_RATE_MIN = 0.98;
+
   // Fill item sources and miss_ready modes
   localparam int SOURCE_REPLY = 0;
   localparam int SOURCE_INVALIDATE = 1;
@@ -1889,7 +1894,8 @@ module vtu_tb;
     measure_window window;
     real rate;
     real answer;
-    real limit;
+    real bound;
+    int entries;
     longint beats_before;
     load_standard_segments();
 
@@ -1900,6 +1906,7 @@ module vtu_tb;
     send_strided(1, region, 4096, 64, 3, 0);
     send_strided(1, region + 8, 4096, 40, 3, 1);
     wait_drained(20000, "full miss table");
+    entries = most_requests;
 
     note("park buffer pressure");
     agent_delay_min = 700;
@@ -1941,17 +1948,17 @@ module vtu_tb;
     window = model.windows[4];
     rate = real'(window.elements) / real'(window.last_result - window.first_result + 1);
     answer = real'(answer_cycles) / real'(answers);
-    limit = real'(most_requests) / (15.0 + answer);
-    if (limit > 1.0)
-      limit = 1.0;
-    $display("FIGURE miss_entries_seen %0d", most_requests);
+    bound = real'(entries) / (real'(MISS_ROUND_TRIP) + answer);
+    if (bound > 1.0)
+      bound = 1.0;
+    $display("FIGURE miss_entries_seen %0d", entries);
     $display("FIGURE miss_elements_per_cycle %0.3f", rate);
     note({$sformatf("a new page for every element: %0.3f elements a cycle with %0d entries and answers in ", rate,
-                    most_requests),
-          $sformatf("%0.1f cycles (about %0.3f expected)", answer, limit)});
-    if (rate < 0.8 * limit)
-      fail($sformatf("cold stream with a new page per element ran at %0.3f elements a cycle, expected about %0.3f",
-                     rate, limit));
+                    entries),
+          $sformatf("%0.1f cycles, bound %0.3f", answer, bound)});
+    if (rate < bound - MISS_RATE_TOLERANCE)
+      fail({$sformatf("cold stream with a new page per element ran at %0.3f elements a cycle, below the bound ", rate),
+            $sformatf("%0.3f of %0d entries with answers in %0.1f cycles", bound, entries, answer)});
 
     note("cold stream, one page per group");
     send_strided(1, stim.fresh(1, 256), 1024, 1024, 3, 1, 5);
@@ -1959,8 +1966,9 @@ module vtu_tb;
     window = model.windows[5];
     rate = real'(window.elements) / real'(window.last_result - window.first_result + 1);
     $display("FIGURE park_write_elements_per_cycle %0.3f", rate);
-    if (rate < 0.95)
-      fail($sformatf("cold stream with one page per group ran at %0.3f elements a cycle, expected about one", rate));
+    if (rate < PARK_WRITE_RATE_MIN)
+      fail($sformatf("cold stream with one page per group ran at %0.3f elements a cycle, below %0.2f", rate,
+                     PARK_WRITE_RATE_MIN));
 
     note("fill while the entry's elements wait in the park write queue");
     agent_delay_min = 4;
@@ -2537,6 +2545,30 @@ module vtu_tb;
       fail("segment write completed before the element of the held miss left");
     send_strided(9, 64'h40_0000, 8, 4, 3, 0);
     wait_drained(4000, "descriptor after the held segment write");
+
+    // Hold the acknowledgement with the park buffer empty, so that only the miss table keeps the write waiting
+    note("segment write while the agent leaves an acknowledgement on the miss channel");
+    miss_hold = 1;
+    agent_invalidate(0, held[53:47], held[44:0]);
+    arm(2000, "no acknowledgement offered on the miss channel");
+    while (!(miss_valid && miss_data[1:0] == MISS_INVALIDATE_ACK))
+      @(posedge clk);
+    disarm();
+    entry.key = entry.key ^ 24'h2;
+    apb_segment_write(9, entry, 1, 0);
+    for (int i = 0; i < 6; i++) begin
+      logic [31:0] status;
+      wait_cycles(100);
+      apb_read(REG_STATUS, status);
+      if (!status[0])
+        fail("segment write completed while an acknowledgement waited on the miss channel");
+    end
+    miss_hold = 0;
+    wait_ack(2000);
+    apb_wait_idle();
+    model.segment_commit(9, cycle);
+    send_strided(9, 64'h40_0000, 8, 4, 3, 1);
+    wait_drained(4000, "descriptor after the segment write behind the acknowledgement");
   endtask
 
   // Miss_ready toggling and a full miss output register
