@@ -18,7 +18,7 @@ THREADS ?= 8
 .PHONY: help test bench early signoff
 
 help:
-	@echo "make test      checks that CI runs (lock, design, bench, flow to global placement, equivalence, early sign-off)"
+	@echo "make test      checks that CI runs (lock, design, bench, flow to placement, equivalence, early sign-off, kit update)"
 	@echo "make bench     the testbench runs through the sign-off command"
 	@echo "make model     the protocol models"
 	@echo "make views     hand-off views of the ECO'd block into build/views; make check-views reads them back"
@@ -48,3 +48,4 @@ test:
 	$(MAKE) check-reset-state check-reset-state-case
 	$(MAKE) check-utilization check-slvt check-cells check-scan
 	$(MAKE) check-place-case check-utilization-case check-slvt-case check-cells-case check-scan-case
+	$(MAKE) check-kit-update check-kit-update-case check-banned-case check-eco-share-case
