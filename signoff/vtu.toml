@@ -46,12 +46,12 @@ what = "unread_input"
 names = ["req_data[163]", "req_data[164]", "req_data[165]", "req_data[166]", "req_data[167]", "req_data[168]", "req_data[169]", "req_data[170]", "req_data[171]", "req_data[172]", "req_data[173]", "req_data[174]", "req_data[175]", "req_data[176]", "req_data[177]", "req_data[178]", "req_data[179]", "req_data[180]", "req_data[181]", "req_data[182]", "req_data[183]", "req_data[184]", "req_data[185]", "req_data[186]", "req_data[187]", "req_data[188]", "req_data[189]", "req_data[190]", "req_data[191]", "req_data[192]", "req_data[193]", "req_data[194]", "req_data[195]", "req_data[196]", "req_data[197]", "req_data[198]", "req_data[199]", "req_data[200]", "req_data[201]", "req_data[202]", "req_data[203]", "req_data[204]", "req_data[205]", "req_data[206]", "req_data[207]", "req_data[208]", "req_data[209]", "req_data[210]", "req_data[211]", "req_data[212]", "req_data[213]", "req_data[214]", "req_data[215]", "req_data[216]", "req_data[217]", "req_data[218]", "req_data[219]", "req_data[220]", "req_data[221]", "req_data[222]", "req_data[223]", "req_data[224]", "req_data[225]", "req_data[226]", "req_data[227]", "req_data[228]", "req_data[229]", "req_data[230]", "req_data[231]", "req_data[232]", "req_data[233]", "req_data[234]", "req_data[235]", "req_data[236]", "req_data[237]", "req_data[238]", "req_data[239]", "req_data[240]", "req_data[241]", "req_data[242]", "req_data[243]", "req_data[244]", "req_data[245]", "req_data[246]", "req_data[247]", "req_data[248]", "req_data[249]", "req_data[250]", "req_data[251]", "req_data[252]", "req_data[253]", "req_data[254]", "req_data[255]"]
 reason = "bits 255 to 163 of a descriptor beat are reserved, and an index beat ignores bits 255 to 128, so these bits are read by no beat"
 
-# scan chains are stitched after global placement
+# scan chains are stitched in layout
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched by location after global placement and ordered again along the built clock tree"
 
 # APB to core handshake levels
 [[crossing]]
