@@ -21,3 +21,4 @@ and the plan were checked.
    integration
    protocol_models
    design_review
+   release

@@ -20,3 +20,5 @@ s1,913b9cc clean checkout,8,signoff,57171,62822,51.9,55,30.5,0.0,6.2,0.2,0,47470
 s2,132c424 clean checkout,8,signoff,57171,62822,51.9,55,47.2,0.0,7.0,0.2,0,47470,s1_s2.rst
 r18,s2 RTL with scan chains ordered along the tree,8,signoff,57171,62822,51.9,54,15.5,0.0,10.2,0.1,0,47470,r18.rst
 s3,5cdef57 whole sign-off of r18,8,signoff,57171,62822,51.9,54,22.5,0.0,7.9,0.1,0,47470,s3.rst
+e1,r18 with the kit-update ECO,8,gds,57171,62822,51.9,54,16.8,0.0,9.1,0.1,0,47470,e1.rst
+s4,eadb64f whole sign-off of e1,8,signoff,57171,62822,51.9,54,16.9,0.0,8.9,0.1,0,47470,e1.rst

@@ -22,3 +22,27 @@ vtu,setup_slack_ns,0.022495
 vtu,synth_cells,57171
 vtu,timed_endpoints,66036
 vtu,wire_length_um,751241
+vtu_eco,bench_cycles,9792
+vtu_eco,bench_hit_elements_per_cycle,4
+vtu_eco,bench_hit_latency_max_cycles,8
+vtu_eco,bench_indexed_elements_per_cycle,3.779
+vtu_eco,bench_miss_elements_per_cycle,0.5
+vtu_eco,bench_miss_entries_seen,8
+vtu_eco,bench_park_write_elements_per_cycle,0.991
+vtu_eco,bench_steady_end_ns,5446
+vtu_eco,bench_steady_start_ns,4043
+vtu_eco,cell_area_um2,10769.2
+vtu_eco,core_area_um2,45525
+vtu_eco,die_area_um2,47470.2
+vtu_eco,eco_changed_pct,0.0481174
+vtu_eco,excepted_endpoints,1132
+vtu_eco,exceptions,20
+vtu_eco,hit_elements_per_ns,4.2508
+vtu_eco,hold_slack_ns,0.008869
+vtu_eco,max_delays_ns,10.941
+vtu_eco,period_ns,0.941
+vtu_eco,power_mw,110.23
+vtu_eco,setup_slack_ns,0.01686
+vtu_eco,synth_cells,57171
+vtu_eco,timed_endpoints,66036
+vtu_eco,wire_length_um,751254

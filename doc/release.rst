@@ -1,0 +1,66 @@
+Release 1.0
+===========
+
+Release 1.0 is the vector translation unit after the kit update, taken as an
+ECO on the frozen, signed-off layout. The frozen design is built by
+``make final`` and the ECO by ``make eco-all`` on its database. Both are
+signed off under their own configurations, ``vtu`` and ``vtu_eco``, and
+``make signoff`` rebuilds and judges both from a clean checkout. The commit
+of the release is named in the repository's README.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the ECO'd block into
+``build/views``. None of them is committed. :doc:`integration` describes how
+each was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``vtu.gds``
+     - Layout, with the SRAMs as empty references
+   * - ``vtu.lef``
+     - Abstract: outline, pins and blockages
+   * - ``vtu_SS.lib``, ``vtu_FF.lib``
+     - Timing models at SS and FF, with the updated wire capacitance
+   * - ``vtu.v``
+     - Netlist of the ECO'd block
+   * - ``vtu_SS.spef``, ``vtu_TT.spef``, ``vtu_FF.spef``
+     - Parasitics of each corner, extracted with the updated rules
+   * - ``vtu_func.sdc``, ``vtu_shift.sdc``
+     - Constraints of the functional and scan-shift modes, resolved
+       against the built clock tree
+   * - ``frozen/``
+     - The frozen database that the ECO started from: ``vtu.odb``,
+       ``vtu.def``, ``vtu.v`` and ``vtu.gds``
+
+Known limitations
+-----------------
+
+* Two core resets before the agent answers the first reset notice are not
+  told apart. The chip's reset sequencing must leave at least one answer
+  between them (see :doc:`integration`).
+* A stream with a new page on every element runs at the round-trip bound
+  ``MISS_ENTRIES`` / (14 + *a*) elements a cycle, where *a* is the agent's
+  answer time. With 8 entries and a two-cycle answer this is 0.5 element a
+  cycle. Streams that miss on fewer pages run at one element a cycle.
+* The SRAM views are typical only. Timing through the SRAMs, their power and
+  the static drop are estimates, with a 10% derate on the SRAM arcs.
+* The input hold margins at FF count on the ``BUFx2`` drivers that the
+  specification's constraints give the inputs. Timed without drivers, three
+  ``req_data`` and ``fill_data`` inputs of the s2 layout missed hold at FF
+  by up to 3.3 ps.
+* The timing models follow slow input edges too weakly: at 80 to 160 ps
+  edges, setup on some APB and ``fill_data`` inputs reads up to 6 ps
+  optimistic. Keep that margin at the top.
+* One mutant of the bench survives: bank 1's stored page size with its low
+  bit stuck at 0. No legal input sequence reaches a lookup under a page size
+  other than the one its entry was filled with, so no test can see it, but
+  that is argued, not proved.
+* The design has 66,504 cells after routing, against the first estimate of
+  about 50,000 placed cells. The plan was corrected to 63,000 after trial
+  synthesis at the smallest miss table that the plan allows.
