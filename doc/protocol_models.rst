@@ -317,8 +317,8 @@ full size in the runs named in the last column.
        and clears the cache. The agent's fill for A, read before the change,
        arrives after the clear and is written into the cache, where a later
        lookup hits it.
-     - ``model_cases`` has no such scenario yet. ``random`` mixes software
-       invalidates with fills but does not aim at this order
+     - ``model_cases`` (a software invalidate, then a fill read before
+       it), and ``random``
    * - ``case4_hold``
      - Page A waits for its fill. The agent sends two page invalidates and
        then the fill. The unit accepts the first invalidate, whose drain
@@ -330,7 +330,7 @@ full size in the runs named in the last column.
    * - ``case4_hold_software``
      - As ``case4_hold``, with a software invalidate of A in place of the
        first agent invalidate.
-     - ``model_cases`` has no such scenario yet
+     - ``model_cases``
    * - ``case5_reset``
      - A request for page A is taken by the agent. A core reset follows, and
        after the notice a new miss on A sends a new request. The agent then

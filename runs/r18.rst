@@ -35,9 +35,9 @@ The clock-tree step now stitches the chains again once the tree is built (``flow
 each clock's tree depth first, takes the flops of each leaf in a nearest-neighbour walk, and cuts the sequence
 into chains of equal length, so that neighbours share a leaf or hang on leaves of one parent. A synchronizer's
 second stage still follows its first stage. The chains keep their scan pins, and the buffers that drove only the
-old shift wires are removed. The shift hops that cross from one leaf to another fell from 11,393 of 14,913 to 1,164,
-205 of them between leaves of different parents. No lock-up element is needed, since no chain crosses between the two clocks. The flow's
-hold margins are unchanged: the repair after routing keeps 5 ps and the sign-off read the worst end at FF within
+old shift wires are removed. The shift hops that cross from one leaf to another fell from 11,393 of 14,913 to
+1,164, 205 of them between leaves of different parents. No lock-up element is needed, since no chain crosses
+between the two clocks. The flow's hold margins are unchanged: the repair after routing keeps 5 ps and the sign-off read the worst end at FF within
 3 ps of the flow's figure in s2 and r18.
 
 Result
