@@ -129,13 +129,14 @@ $(FLOW_BUILD)/6_final.gds: $(STAMPS)/final.sum
 	@head -3 $(FLOW_BUILD)/6_summary.rpt
 
 # Layout picture
-# The drawing is cut to 32 colours, which keeps the committed picture near 130 KB.
+# The drawing is cut to 32 colours, which keeps the committed picture near 130 KB, and written without time
+# stamps, so that a rebuild gives the same file.
 $(VTU_ROOT)/doc/images/layout.png: $(FLOW_BUILD)/6_final.gds $(VTU_ROOT)/flow/layout_picture.tcl
 	mkdir -p $(dir $@)
 	DEF=$(FLOW_BUILD)/6_final.def IMAGE=$(FLOW_BUILD)/layout_full.png PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD_VIEWER) -no_splash -exit $(VTU_ROOT)/flow/layout_picture.tcl \
 	  >$(FLOW_BUILD)/layout_picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/layout_picture.log; exit 1; }
-	convert $(FLOW_BUILD)/layout_full.png -colors 32 png8:$@
+	convert $(FLOW_BUILD)/layout_full.png -strip -define png:exclude-chunks=date,time -colors 32 png8:$@
 
 # Whole sign-off of the final layout
 signoff-run: $(FLOW_BUILD)/6_final.gds $(VTU_ROOT)/doc/images/layout.png

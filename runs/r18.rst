@@ -60,7 +60,7 @@ Hold slack, func, FF (ps)               +7.0            +9.4
 Hold slack, shift, SS (ps)              +16.2           +26.1
 Hold slack, shift, FF (ps)              +7.0            +7.9
 Power of the standard cells, TT (mW)    8.35            8.38
-Power with the macros, TT (mW)          110.1           see s3
+Power with the macros, TT (mW)          110.1           110.1 (s3)
 SLVT share of cells                     2.3%            3.1%
 ======================================  ==============  ==============
 
