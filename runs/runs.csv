@@ -22,3 +22,5 @@ r18,s2 RTL with scan chains ordered along the tree,8,signoff,57171,62822,51.9,54
 s3,5cdef57 whole sign-off of r18,8,signoff,57171,62822,51.9,54,22.5,0.0,7.9,0.1,0,47470,s3.rst
 e1,r18 with the kit-update ECO,8,gds,57171,62822,51.9,54,16.8,0.0,9.1,0.1,0,47470,e1.rst
 s4,eadb64f whole sign-off of e1,8,signoff,57171,62822,51.9,54,16.9,0.0,8.9,0.1,0,47470,e1.rst
+s5,0364f29 clean-checkout release run: frozen design,8,signoff,57171,62822,51.9,54,22.5,0.0,7.9,0.1,0,47470,s5.rst
+s5,0364f29 clean-checkout release run: ECO,8,signoff,57171,62822,51.9,54,16.9,0.0,8.9,0.1,0,47470,s5.rst

@@ -15,39 +15,43 @@ that order. The ECO changed 32 cells in their own sites, so the picture also sho
 
 ## Status
 
+Release 1.0 is commit 0364f29 (tag `release-1.0`). Run s5 cloned it into an empty folder and ran
+`make signoff SIGNOFF_ARGS=--release`, which rebuilt both levels and signed both off with the release bars:
+
 | Level | Sign-off | Run |
 |---|---|---|
-| Frozen design (`signoff/vtu.toml`) | SIGNOFF PASS | s3, commit 5cdef57 |
-| Kit-update ECO (`signoff/vtu_eco.toml`) | SIGNOFF PASS | s4, commit eadb64f |
+| Frozen design (`signoff/vtu.toml`) | SIGNOFF PASS, release | s5, commit 0364f29 (first in s3, 5cdef57) |
+| Kit-update ECO (`signoff/vtu_eco.toml`) | SIGNOFF PASS, release | s5, commit 0364f29 (first in s4, eadb64f) |
 
-The frozen database that the ECO starts from is `build/flow/6_final.*`, built by `make final` at any commit
-from fc731b9 on (run r18); `make views` keeps a copy of it beside the hand-off views. The RTL is frozen at
-a879051. Timing through the SRAMs and the macros' power rest on typical-only views, so those figures are
-estimates. The runs are described in `runs/` (`runs.csv`, one record for each run that decided something).
+Later commits change only documents, run records and the layout picture's time stamps. The frozen database
+that the ECO starts from is `build/flow/6_final.*`, built by `make final` at any commit from fc731b9 on (run
+r18); `make views` keeps a copy of it beside the hand-off views. The RTL is frozen at a879051. Timing through
+the SRAMs and the macros' power rest on typical-only views, so those figures are estimates. The runs are
+described in `runs/` (`runs.csv`, one record for each run that decided something).
 
 ## Targets and results
 
 | Target (the specification's) | Frozen design | ECO | Runs |
 |---|---|---|---|
-| Clock 941 ps, setup at SS with 5% OCV and 28 ps uncertainty | +22.5 ps (estimate) | +16.9 ps (estimate) | s3, s4 |
-| Hold at SS and FF, 8 ps uncertainty | +7.9 ps at FF, shift mode (estimate) | +8.9 ps at FF (estimate) | s3, s4 |
-| Four elements a cycle on hits, 4.25 G/s | 4.00 elements a cycle, 4.25 G/s | the same netlist function | s3, bench `workload` |
-| Hit latency at most 10 cycles | 8 cycles | | s3, bench `workload` |
-| New page on every element: round-trip bound 8 / (14 + 2) | 0.500 elements a cycle | | s3, bench `full` |
-| Park writes one element a cycle | 0.991 | | s3, bench `full` |
-| Static IR drop at most 3% per rail | 2.63% at 110.1 mW (estimate) | 2.63% at 110.1 mW (estimate) | s3, s4 |
-| SLVT at most 25% of cells | 3.1% | 3.1% | own check, r18, e1 |
-| Starting utilization 52% | 51.9% | outline unchanged | own check, r18 |
-| Placed cells, plan 63,000 (first estimate 50,000), ceiling 100,000 | 62,822 before the tree, 66,504 after routing | 66,520 | own check, r18, e1 |
-| Port registers within 30 ps of their mean arrival | 24.6 ps, insertion delay 297 ps | | own check, r18 |
-| No banned cell after the ECO | 16 `AOI221x1` | 0 | own check, e1 |
-| Under 15% of instances added or changed | | 0.05% | own check, e1; goal in s4 |
-| Outline, macros and pins unchanged | | unchanged | s4, `frozen` |
-| DRC, LVS, routing | no marker beyond a stock block's, LVS clean, 0 router markers | the same | s3, s4 |
-| Lines and branches covered 90% | 100% lines, 99.7% branches | | s3 |
-| Mutants: 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 (29 of 30 with the later `segment_write`) | | s3, s4 |
-| Scan shift through all 16 chains | 14,987 flops shifted through | the same | own check, r18, e1 |
-| Hand-off views read back, models within 5 ps of flat timing | | 3.97 ps worst at SS and FF | own check, e1 |
+| Clock 941 ps, setup at SS with 5% OCV and 28 ps uncertainty | +22.5 ps (estimate) | +16.9 ps (estimate) | s5 |
+| Hold at SS and FF, 8 ps uncertainty | +7.9 ps at FF, shift mode (estimate) | +8.9 ps at FF, shift mode (estimate) | s5 |
+| Four elements a cycle on hits, 4.25 G/s | 4.00 elements a cycle, 4.25 G/s | the same | s5, bench `workload` |
+| Hit latency at most 10 cycles | 8 cycles | the same | s5, bench `workload` |
+| New page on every element: round-trip bound 8 / (14 + 2) | 0.500 elements a cycle | the same | s5, bench `full` |
+| Park writes one element a cycle | 0.991 | the same | s5, bench `full` |
+| Static IR drop at most 3% per rail | 2.63% at 110.1 mW (estimate) | 2.63% at 110.2 mW (estimate) | s5 |
+| SLVT at most 25% of cells | 3.1% | 3.1% | s5, own check |
+| Starting utilization 52% | 51.9% | outline unchanged | s5, own check |
+| Placed cells, plan 63,000 (first estimate 50,000), ceiling 100,000 | 62,822 before the tree, 66,504 after routing | 66,520 | s5, own check |
+| Port registers within 30 ps of their mean arrival | 24.6 ps, insertion delay 297 ps | | s5, own check |
+| No banned cell after the ECO | 16 `AOI221x1` | 0 | s5, own check |
+| Under 15% of instances added or changed | | 0.05% (own check), 0.048% (goal) | s5 |
+| Outline, macros and pins unchanged | | unchanged, no frozen cell moved | s5, `frozen` |
+| DRC, LVS, routing | no marker beyond a stock block's, LVS clean, 0 router markers | the same | s5 |
+| Lines and branches covered 90% | 100% lines, 99.7% branches | the same | s5 |
+| Mutants: 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | the same | s5 |
+| Scan shift through all 16 chains | 14,987 flops shifted through | the same | s5, own check |
+| Hand-off views read back, models within 5 ps of flat timing | | 3.97 ps worst at SS and FF | s5, own check |
 
 The hold buffers on the shift paths were caused by chains that ignored the clock tree: run r18 orders them
 along the tree and takes cells after routing from 74,590 to 66,504 (`runs/r18.rst`). The SRAM clock leads and
