@@ -1075,8 +1075,12 @@ Scan uses 16 mux-D chains with ``scan_en``, ``scan_in[15:0]`` and
 ``scan_out[15:0]``. Chains 0 to 14 hold the core flops, and chain 15 holds the
 APB flops, so no chain mixes clocks. Every flop is swapped for an ``SDFH``
 scan flop after the floorplan, and the chains are stitched by location after
-global placement. Because ``SDFHx*`` has only a ``QN`` output, every stage
-inverts. In the RTL the ``scan_out`` outputs are tied low until stitching. A
+global placement. Once the clock tree is built, each chain is stitched again
+in the tree's leaf order, so that neighbouring flops share a leaf buffer or
+hang on leaves of one parent. Their clocks then part only at the last stage,
+and the shift paths need no hold buffers, where chains cut by location alone
+needed about 9,200 (run r18). Because ``SDFHx*`` has only a ``QN`` output,
+every stage inverts. In the RTL the ``scan_out`` outputs are tied low until stitching. A
 scan shift simulation through every chain is one of the project's own
 checks.
 
