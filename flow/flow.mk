@@ -63,7 +63,8 @@ $(FLOW_BUILD)/2_floorplan.def: $(STAMPS)/floorplan.sum
 
 # Global placement, scan stitch, repair and detailed placement
 $(STAMPS)/place.sum: $(FLOW_BUILD)/2_floorplan.def FORCE
-	$(call content_stamp,$@,$(STAMPS)/floorplan.sum $(VTU_ROOT)/flow/scan_stitch.tcl $(VTU_ROOT)/tools/report_place.tcl,)
+	$(call content_stamp,$@,$(STAMPS)/floorplan.sum $(addprefix $(VTU_ROOT)/flow/,scan_stitch.tcl scan_common.tcl) \
+	  $(VTU_ROOT)/tools/report_place.tcl,)
 
 $(FLOW_BUILD)/3_place.def: $(STAMPS)/place.sum
 	$(ORFS) do-place

@@ -6,20 +6,7 @@ proc is_clock_cell {inst} {
   regexp {^(BUF|CKINV|INV|ICG)} [[$inst getMaster] getName]
 }
 
-proc output_net {inst} {
-  set iterm [$inst findITerm QN]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
-    $iterm connect $net
-  }
-  return $net
-}
-
-proc place_of {inst} {
-  lassign [$inst getLocation] x y
-  list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
-}
+source [file join [file dirname [info script]] scan_common.tcl]
 
 # Order the leaf nets of a tree
 # The walk goes depth first, children sorted by place, so that leaves of one parent come in a row.
@@ -65,25 +52,11 @@ proc nearest_walk {units x y} {
   return $walk
 }
 
-# Collect the scan flops and their leaves
-# A synchronizer's first stage keeps its second stage right behind it, as the first stitch placed them.
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { dict set flops [$inst getName] $inst }
-}
-set firsts {}
-set seconds {}
-dict for {name inst} $flops {
-  if {[regexp {^(.*)\.first\$} $name -> prefix]} { dict set firsts $prefix $inst }
-  if {[regexp {^(.*)\.second\$} $name -> prefix]} { dict set seconds $prefix $inst }
-}
+# Collect the scan flops by leaf
+set units [scan_units $block]
 set leaf_units {}
-dict for {name inst} $flops {
-  if {[regexp {^(.*)\.second\$} $name -> prefix] && [dict exists $firsts $prefix]} continue
-  set unit [list $inst]
-  if {[regexp {^(.*)\.first\$} $name -> prefix] && [dict exists $seconds $prefix]} {
-    lappend unit [dict get $seconds $prefix]
-  }
+foreach unit $units {
+  set inst [lindex $unit 0]
   dict lappend leaf_units [[$inst findITerm CLK] getNet] [concat [place_of $inst] [list $unit]]
 }
 
@@ -126,35 +99,15 @@ for {set c 0} {$c < $chain_count} {incr c} {
   lappend tails $tail
 }
 
-# Trace a flop's clock to the port
-proc clock_root {net} {
-  for {set depth 0} {$depth < 40} {incr depth} {
-    if {[llength [$net getBTerms]]} { return $net }
-    set driver ""
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
-    if {$driver eq ""} { return "" }
-    set inst [$driver getInst]
-    set input "NULL"
-    foreach pin {CLK A} {
-      set input [$inst findITerm $pin]
-      if {$input ne "NULL"} break
-    }
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
-    set net [$input getNet]
-  }
-  return ""
-}
-
 # Order each domain along its tree and cut it into chains
 # Neighbours in a chain then share a leaf buffer, or hang on leaves of one parent, so their clocks part only at the
 # last stage and the shift path needs no hold buffer.
 set new_chains {}
 set domains {}
 for {set c 0} {$c < $chain_count} {incr c} {
-  dict lappend domains [[clock_root [lindex $chain_clocks $c]] getName] $c
+  dict lappend domains [clock_root [lindex $chain_clocks $c]] $c
 }
-dict for {root_name chain_list} $domains {
-  set root [$block findNet $root_name]
+dict for {root chain_list} $domains {
   set order {}
   set x 0.0
   set y 0.0
@@ -187,7 +140,7 @@ if {[dict size $leaf_units]} {
 }
 
 # Take the old shift wires off
-foreach inst [dict values $flops] { [$inst findITerm SI] disconnect }
+foreach inst [concat {*}$units] { [$inst findITerm SI] disconnect }
 foreach tail $tails { $tail disconnect }
 
 # Stitch again

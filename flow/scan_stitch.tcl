@@ -3,50 +3,14 @@
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 
-# Clock port behind a clock pin
-# The trace goes back through buffers, inverters and clock gates to the port that drives the tree.
-proc clock_port {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    foreach bterm [$net getBTerms] { return [$bterm getName] }
-    set driver ""
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
-    if {$driver eq ""} { return "" }
-    set inst [$driver getInst]
-    set input "NULL"
-    foreach pin {CLK A} {
-      set input [$inst findITerm $pin]
-      if {$input ne "NULL"} break
-    }
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
-    set net [$input getNet]
-  }
-  return ""
-}
-
-proc place_of {inst} { lassign [$inst getLocation] x y; list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] }
+source [file join [file dirname [info script]] scan_common.tcl]
 
 # Sort the scan flops by clock
-# A synchronizer's first stage travels with its second stage, which follows it in the chain, so that the first
-# stage drives nothing outside its synchronizer and never ends a chain.
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { dict set flops [$inst getName] $inst }
-}
-set firsts {}
-set seconds {}
-dict for {name inst} $flops {
-  if {[regexp {^(.*)\.first\$} $name -> prefix]} { dict set firsts $prefix $inst }
-  if {[regexp {^(.*)\.second\$} $name -> prefix]} { dict set seconds $prefix $inst }
-}
 set units [dict create clk {} apb_clk {}]
-dict for {name inst} $flops {
-  if {[regexp {^(.*)\.second\$} $name -> prefix] && [dict exists $firsts $prefix]} continue
+foreach unit [scan_units $block] {
+  set inst [lindex $unit 0]
   set clock [clock_port [[$inst findITerm CLK] getNet]]
-  if {![dict exists $units $clock]} { error "scan stitch: $name is clocked from '$clock'" }
-  set unit [list $inst]
-  if {[regexp {^(.*)\.first\$} $name -> prefix] && [dict exists $seconds $prefix]} {
-    lappend unit [dict get $seconds $prefix]
-  }
+  if {![dict exists $units $clock]} { error "scan stitch: [$inst getName] is clocked from '$clock'" }
   dict lappend units $clock [concat [place_of $inst] [list $unit]]
 }
 
@@ -69,17 +33,6 @@ proc cut_chains {units count} {
   return $chains
 }
 set chains [concat [cut_chains [dict get $units clk] [expr {$chain_count - 1}]] [cut_chains [dict get $units apb_clk] 1]]
-
-# Net on a flop output, made if missing
-proc output_net {inst} {
-  set iterm [$inst findITerm QN]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
-    $iterm connect $net
-  }
-  return $net
-}
 
 # Free an output port from its tie driver
 # The port's old net is left without loads, so its buffers and tie cell go too.
