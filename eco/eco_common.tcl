@@ -26,6 +26,13 @@ proc extract_wires {spef} {
   write_spef $spef
 }
 
+# Read one extraction for every corner
+proc read_wires {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
 # Read a mode's constraints against the built tree, with the ECO's timer settings
 proc read_mode {sdc} {
   if {[info exists ::env(ECO_TIMER_TCL)]} {

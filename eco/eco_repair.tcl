@@ -4,9 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
 source [file join [file dirname [info script]] eco_common.tcl]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
+read_wires $::env(ECO_SPEF)
 read_mode $::env(ECO_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]

@@ -6,9 +6,7 @@ read_db $::env(ECO_DB)
 source [file join [file dirname [info script]] eco_common.tcl]
 
 # Read the wires of the updated kit
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
+read_wires $::env(ECO_SPEF)
 
 # Read the mode against the built tree
 read_mode $::env(ECO_SDC)
