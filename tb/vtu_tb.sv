@@ -1009,6 +1009,17 @@ module vtu_tb;
     apb_run(op);
   endtask
 
+  // Check that STATUS stays busy for 600 cycles
+  task automatic expect_busy(string message);
+    for (int i = 0; i < 6; i++) begin
+      logic [31:0] status;
+      wait_cycles(100);
+      apb_read(REG_STATUS, status);
+      if (!status[0])
+        fail(message);
+    end
+  endtask
+
   task automatic apb_command(logic [3:0] command, logic [31:0] argument);
     apb_op op;
     op = new(OP_COMMAND);
@@ -2529,13 +2540,7 @@ module vtu_tb;
     wait_request(held, 4000);
     entry.key = entry.key ^ 24'h1;
     apb_segment_write(9, entry, 1, 0);
-    for (int i = 0; i < 6; i++) begin
-      logic [31:0] status;
-      wait_cycles(100);
-      apb_read(REG_STATUS, status);
-      if (!status[0])
-        fail("STATUS not busy while a segment write waits for a held fill");
-    end
+    expect_busy("STATUS not busy while a segment write waits for a held fill");
     if (model.outstanding.size() == 0)
       fail("element of the held miss left before its fill");
     agent_release(held, 0);
@@ -2556,13 +2561,7 @@ module vtu_tb;
     disarm();
     entry.key = entry.key ^ 24'h2;
     apb_segment_write(9, entry, 1, 0);
-    for (int i = 0; i < 6; i++) begin
-      logic [31:0] status;
-      wait_cycles(100);
-      apb_read(REG_STATUS, status);
-      if (!status[0])
-        fail("segment write completed while an acknowledgement waited on the miss channel");
-    end
+    expect_busy("segment write completed while an acknowledgement waited on the miss channel");
     miss_hold = 0;
     wait_ack(2000);
     apb_wait_idle();
