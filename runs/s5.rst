@@ -56,3 +56,13 @@ Changed share against the frozen cells                   0.048%
 =======================================  ==============  ==============
 
 The same commit passed ``.ci/run`` from a fresh clone with an empty home folder in 17 minutes, while s5 ran.
+
+Commits after the release
+-------------------------
+
+Three later commits share repeated code: the scan helpers of the two stitches (2401dcf), the ECO scripts'
+reading of parasitics (567e604) and the bench's STATUS-busy checks (6a8b74c). A fresh clone of 6a8b74c ran
+``make final`` and ``make eco-all``: the frozen and the ECO'd DEF and netlist were byte for byte those of s5, and
+both GDS had the same geometry, differing only in the time stamp of their headers. ``.ci/run`` passed on
+6a8b74c from a fresh clone with an empty home folder, with 29 of 30 mutants caught and the same coverage. The
+sign-off figures of s5 therefore stand for these commits too; no whole sign-off was run on them.

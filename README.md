@@ -23,7 +23,8 @@ Release 1.0 is commit 0364f29 (tag `release-1.0`). Run s5 cloned it into an empt
 | Frozen design (`signoff/vtu.toml`) | SIGNOFF PASS, release | s5, commit 0364f29 (first in s3, 5cdef57) |
 | Kit-update ECO (`signoff/vtu_eco.toml`) | SIGNOFF PASS, release | s5, commit 0364f29 (first in s4, eadb64f) |
 
-Later commits change only documents, run records and the layout picture's time stamps. The frozen database
+Later commits change documents, run records and the layout picture's time stamps, and share three pieces
+of repeated code; a fresh clone of those rebuilt the same frozen and ECO'd databases and passed CI (`runs/s5.rst`). The frozen database
 that the ECO starts from is `build/flow/6_final.*`, built by `make final` at any commit from fc731b9 on (run
 r18); `make views` keeps a copy of it beside the hand-off views. The RTL is frozen at a879051. Timing through
 the SRAMs and the macros' power rest on typical-only views, so those figures are estimates. The runs are
