@@ -23,10 +23,10 @@ Release 1.0 is commit 0364f29 (tag `release-1.0`). Run s5 cloned it into an empt
 | Frozen design (`signoff/vtu.toml`) | SIGNOFF PASS, release | s5, commit 0364f29 (first in s3, 5cdef57) |
 | Kit-update ECO (`signoff/vtu_eco.toml`) | SIGNOFF PASS, release | s5, commit 0364f29 (first in s4, eadb64f) |
 
-Later commits change documents, run records and the layout picture's time stamps, and share three pieces
-of repeated code; a fresh clone of those rebuilt the same frozen and ECO'd databases and passed CI (`runs/s5.rst`). The frozen database
-that the ECO starts from is `build/flow/6_final.*`, built by `make final` at any commit from fc731b9 on (run
-r18); `make views` keeps a copy of it beside the hand-off views. The RTL is frozen at a879051. Timing through
+Later commits change documents, run records and the layout picture's time stamps, and share three pieces of
+repeated code; a fresh clone of them rebuilt the same frozen and ECO'd databases and passed CI (`runs/s5.rst`).
+The frozen database that the ECO starts from is `build/flow/6_final.*`, built by `make final` at any commit from
+fc731b9 on (run r18); `make views` keeps a copy of it beside the hand-off views. The RTL is frozen at a879051. Timing through
 the SRAMs and the macros' power rest on typical-only views, so those figures are estimates. The runs are
 described in `runs/` (`runs.csv`, one record for each run that decided something).
 
@@ -79,7 +79,10 @@ Open:
 - The entry SRAM of bank 3 leads its registers by 13 ps at FF, below the band of 26 to 161 ps that the other
   SRAMs need. Its shortest input path is long enough that it meets hold with 34 ps.
 - 2,317 hold buffers remain on functional paths, most between registers whose clocks part high in the tree.
-- The input hold margins at FF count on the drivers that the constraints give the inputs (see the release note).
+- The input hold margins at FF count on the drivers that the constraints give the inputs, and the timing models
+  read up to 6 ps optimistic at slow input edges (see the release note).
+- The banned-cell query bans AOI and OAI cells by name. `A2O1A1O1Ixp25` has five inputs under another name; the
+  flow bars every 0.25-drive cell, so the design holds none.
 
 ## Using the repository
 
