@@ -32,7 +32,7 @@ described in `runs/` (`runs.csv`, one record for each run that decided something
 
 ## Targets and results
 
-| Target (the specification's) | Frozen design | ECO | Runs |
+| Target (the specification's) | Frozen design | ECO | Run (s5 is commit 0364f29) |
 |---|---|---|---|
 | Clock 941 ps, setup at SS with 5% OCV and 28 ps uncertainty | +22.5 ps (estimate) | +16.9 ps (estimate) | s5 |
 | Hold at SS and FF, 8 ps uncertainty | +7.9 ps at FF, shift mode (estimate) | +8.9 ps at FF, shift mode (estimate) | s5 |
@@ -66,18 +66,18 @@ two-state and four-state simulation), constraints for the functional and scan-sh
 equivalence with the RTL, the own checks, the frozen design's sign-off, the kit-update ECO and its sign-off,
 and the hand-off views with their readback.
 
-Open:
+Open (`signoff/pending` lists the first three with their figures; none of them fails a sign-off check):
+- The first estimate of about 50,000 placed cells was not met; the plan was corrected to 63,000 after trial
+  synthesis at `MISS_ENTRIES = 8`, the smallest value the plan allows. Result slots, the park write queue and
+  the miss entries hold most of the flops.
 - One mutant survives: bank 1's stored page size with its low bit stuck at 0. No legal input sequence looks up
   an entry under another page size than the one it was filled with, since a segment write drains the unit and
   invalidates the segment first, so no test can see it. That is argued from the RTL; no proof of equivalence
   was found, because a proof needs an invariant between every cached tag and the segment table.
-- The first estimate of about 50,000 placed cells was not met; the plan was corrected to 63,000 after trial
-  synthesis at `MISS_ENTRIES = 8`, the smallest value the plan allows. Result slots, the park write queue and
-  the miss entries hold most of the flops.
-- Two core resets before the agent answers the first reset notice are not told apart; the integration notes
-  require the chip's reset sequencing to avoid that.
 - The entry SRAM of bank 3 leads its registers by 13 ps at FF, below the band of 26 to 161 ps that the other
   SRAMs need. Its shortest input path is long enough that it meets hold with 34 ps.
+- Two core resets before the agent answers the first reset notice are not told apart; the integration notes
+  require the chip's reset sequencing to avoid that.
 - 2,317 hold buffers remain on functional paths, most between registers whose clocks part high in the tree.
 - The input hold margins at FF count on the drivers that the constraints give the inputs, and the timing models
   read up to 6 ps optimistic at slow input edges (see the release note).
