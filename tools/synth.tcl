@@ -27,13 +27,20 @@ read_lef $env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 foreach macro {fakeram7_64x256 fakeram7_128x64 fakeregfile_128x64} {
   read_lef $env(PLATFORM_DIR)/lef/$macro.lef
 }
-flow_source $env(PLATFORM_DIR)/setRC.tcl
+flow_source [expr {[info exists env(SET_RC_TCL)] ? $env(SET_RC_TCL) : "$env(PLATFORM_DIR)/setRC.tcl"}]
 
 # Bar cells
 # Fractional drives are too weak at this clock, except the HB delay cells that hold repair needs. Flops must have
 # a scan twin of the same polarity, on the rising edge, without a set or clear, and in LVT.
 set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL* SDF* ICG* DFF*_ASAP7_75t_R}
 unset_dont_use {HB*}
+
+# Bar the cells of the kit update
+if {[info exists env(BANNED_CELLS)]} {
+  set banned [split [string trim [read [open $env(BANNED_CELLS)]]]]
+  puts "synthesis: [llength $banned] cells of the kit update barred"
+  set_dont_use $banned
+}
 
 # Keep every register of the source
 # Registers stay under their own names and polarity, so the RTL check and the equivalence check can pair them.

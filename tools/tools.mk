@@ -14,11 +14,13 @@ export OPENROAD_EXE := $(shell command -v $(LAYPNR))
 export CTS_ARGS = -repair_clock_nets -max_skew 40 -buf_list "BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" -root_buf BUFx16f_ASAP7_75t_L
 
 # Synthesis call
-# $(call synthesize,FOLDER,RTL_DIR,SDC): netlist and reports into FOLDER.
+# $(call synthesize,FOLDER,RTL_DIR,SDC[,BANNED_LIST SET_RC]): netlist and reports into FOLDER. The fourth
+# argument, given on the updated kit, names the banned-cell list and the layer RC that replace the kit's own.
 define synthesize
 	@mkdir -p $(1)
 	@echo "synthesis: $(2) with MISS_ENTRIES=$(MISS_ENTRIES) into $(1)"
 	env SYNTH_DIR=$(1) RTL_DIR=$(2) SDC_FILE=$(3) MISS_ENTRIES=$(MISS_ENTRIES) NUM_CORES=$(NUM_CORES) \
+	  $(if $(4),BANNED_CELLS=$(word 1,$(4)) SET_RC_TCL=$(word 2,$(4))) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(GATESYN) $(VTU_ROOT)/tools/synth.tcl >$(1)/synth.log 2>&1 \
 	  || { tail -20 $(1)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(1)/synth.log
