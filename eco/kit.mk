@@ -43,6 +43,8 @@ check-kit-update-case: $(KIT_BUILD)/kit_update.txt
 	  --platform $(KIT_PLATFORM) --derived $(VTU_ROOT)/build/eco/kit_cases/upper_layer)
 	$(call expect_failure,check-kit-update-case-list,python3 $(VTU_ROOT)/checks/kit_update_check.py \
 	  --platform $(KIT_PLATFORM) --derived $(VTU_ROOT)/build/eco/kit_cases/edited_list)
+	$(call expect_failure,check-kit-update-case-extra,python3 $(VTU_ROOT)/checks/kit_update_check.py \
+	  --platform $(KIT_PLATFORM) --derived $(VTU_ROOT)/build/eco/kit_cases/extra_list)
 
 # Banned cells in the final layout
 check-banned: $(KIT_BUILD)/kit_update.txt
@@ -51,6 +53,8 @@ check-banned: $(KIT_BUILD)/kit_update.txt
 check-banned-case: $(KIT_BUILD)/kit_update.txt
 	$(call expect_failure,check-banned-case,python3 $(VTU_ROOT)/checks/banned_check.py \
 	  $(KIT_CASES)/banned_bad/netlist.v --banned $(KIT_BUILD)/banned_cells.txt)
+	$(call expect_failure,check-banned-case-function,python3 $(VTU_ROOT)/checks/banned_check.py \
+	  $(KIT_CASES)/banned_bad/netlist_function.v --banned $(KIT_BUILD)/banned_cells.txt)
 
 # Instances added or changed by the ECO
 check-eco-share:

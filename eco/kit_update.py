@@ -12,14 +12,17 @@ import sys
 THRESHOLDS = {"RVT": "R", "LVT": "L", "SLVT": "SL"}
 BANNED_DRIVE = 0.33
 BANNED_INPUTS = 5
+MAX_INPUTS = 16
 SCALED_LAYERS = range(1, 8)
 CAPACITANCE_FACTOR = 1.10
 
 LIBERTY_TOKEN = re.compile(
     r'/\*.*?\*/|"(?:[^"\\]|\\.)*"'
     r'|\b(cell|pin|bus|bundle)\s*\(\s*"?([^)"\s]*)"?\s*\)\s*\{'
-    r'|\bdirection\s*:\s*"?(\w+)|[{}]', re.S)
+    r'|\bdirection\s*:\s*"?(\w+)|\bfunction\s*:\s*(?:"([^"]*)"|([^;"\s]+))|[{}]', re.S)
+FUNCTION_TOKEN = re.compile(r"\s*(?:([A-Za-z_][\w.\[\]]*)|([01])|([!'*&+|^()]))")
 DRIVE = re.compile(r"x(\d*)(?:p(\d+))?(?:f|DC)?$")
+BAN_KINDS = (("drive", "drive 0.33"), ("function", "AOI/OAI function of 5+ inputs"))
 
 
 def fail(message):
@@ -39,7 +42,7 @@ def liberty_files(platform):
 
 
 def read_cells(path):
-    """Input pin names of every cell of one Liberty file"""
+    """Input pins and output functions of every cell of one Liberty file"""
     opener = gzip.open if path.endswith(".gz") else open
     with opener(path, "rt") as handle:
         text = handle.read()
@@ -47,9 +50,10 @@ def read_cells(path):
     groups = []
     depth = 0
     for token in LIBERTY_TOKEN.finditer(text):
-        kind, name, direction = token.groups()
+        kind, name, direction, quoted, bare = token.groups()
+        function = quoted if quoted is not None else bare
         if kind:
-            group = {"kind": kind, "name": name, "depth": depth, "direction": None, "pins": 0}
+            group = {"kind": kind, "name": name, "depth": depth, "direction": None, "function": None, "pins": 0}
             if kind == "cell":
                 cells[name] = []
             elif groups and groups[0]["kind"] == "cell":
@@ -63,6 +67,9 @@ def read_cells(path):
         elif direction:
             if groups and groups[-1]["depth"] == depth - 1:
                 groups[-1]["direction"] = direction
+        elif function is not None:
+            if groups and groups[-1]["depth"] == depth - 1:
+                groups[-1]["function"] = function
         elif token.group(0) == "{":
             depth += 1
         elif token.group(0) == "}":
@@ -74,18 +81,20 @@ def read_cells(path):
     if depth != 0:
         fail(f"{path} has unbalanced braces")
 
-    # Give bundle members their bundle's direction
-    inputs = {}
+    # Give bundle members their bundle's direction and function
+    views = {}
     for cell, pins in cells.items():
-        inputs[cell] = []
+        inputs, outputs = [], {}
         for pin in pins:
             direction = pin["direction"] or pin.get("parent", {}).get("direction")
             if direction is None:
                 fail(f"{path}: pin {pin['name']} of {cell} has no direction")
             if direction == "input":
-                inputs[cell].append(pin["name"])
-        inputs[cell].sort()
-    return inputs
+                inputs.append(pin["name"])
+            elif direction in ("output", "inout"):
+                outputs[pin["name"]] = pin["function"] or pin.get("parent", {}).get("function")
+        views[cell] = (sorted(inputs), outputs)
+    return views
 
 
 def drive_strength(cell):
@@ -97,9 +106,135 @@ def drive_strength(cell):
     return float(f"{found.group(1) or 0}.{found.group(2) or 0}")
 
 
+def truth_table(function, inputs):
+    """Liberty function as an integer whose bit r is its value on input row r, or None if it reads a state"""
+    # Read ! and ' as inversion and let ^ bind closer than AND (* & or a space), and AND closer than OR (+ |).
+    size = 1 << len(inputs)
+    ones = (1 << size) - 1
+    columns = {pin: sum(1 << row for row in range(size) if row >> index & 1) for index, pin in enumerate(inputs)}
+    tokens = []
+    position = 0
+    while position < len(function.rstrip()):
+        token = FUNCTION_TOKEN.match(function, position)
+        if not token:
+            raise ValueError(f"cannot read {function[position:]!r}")
+        tokens.append(token.group(token.lastindex))
+        position = token.end()
+    tokens.append(None)
+    state = {"next": 0, "internal": False}
+
+    def peek():
+        return tokens[state["next"]]
+
+    def take():
+        state["next"] += 1
+        return tokens[state["next"] - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            return ones ^ primary()
+        if token == "(":
+            value = either()
+            if take() != ")":
+                raise ValueError(f"unbalanced parentheses in {function!r}")
+        elif token in ("0", "1"):
+            value = ones if token == "1" else 0
+        elif token and re.match(r"[A-Za-z_]", token):
+            if token not in columns:
+                state["internal"] = True
+            value = columns.get(token, 0)
+        else:
+            raise ValueError(f"unexpected {token!r} in {function!r}")
+        while peek() == "'":
+            take()
+            value ^= ones
+        return value
+
+    def exclusive():
+        value = primary()
+        while peek() == "^":
+            take()
+            value ^= primary()
+        return value
+
+    def both():
+        value = exclusive()
+        while peek() in ("*", "&", "!", "(", "0", "1") or (peek() and re.match(r"[A-Za-z_]", peek())):
+            if peek() in ("*", "&"):
+                take()
+            value &= exclusive()
+        return value
+
+    def either():
+        value = both()
+        while peek() in ("+", "|"):
+            take()
+            value |= both()
+        return value
+
+    value = either()
+    if peek() is not None:
+        raise ValueError(f"unexpected {peek()!r} in {function!r}")
+    return None if state["internal"] else value
+
+
+def and_or_form(table, inputs):
+    """Inputs, kind and form of an inverting AND-OR or OR-AND function, or None and why it is not one"""
+    # A function qualifies when its complement never falls as an input rises, so that it is a sum of products of
+    # plain inputs, and is neither one product nor one sum. A2O1A1O1I qualifies although its name is not AOI or OAI.
+    size = 1 << len(inputs)
+    rows = [not table >> row & 1 for row in range(size)]
+    used = [index for index in range(len(inputs))
+            if any(rows[row] != rows[row ^ 1 << index] for row in range(size))]
+    if not used:
+        return None, "constant", None
+    if any(rows[row] and not rows[row | 1 << index] for row in range(size) for index in used):
+        return None, "not inverting in every input", None
+
+    # Find the products of the complement and their duals, the sums
+    full = sum(1 << index for index in used)
+    products = [row for row in range(size) if row & ~full == 0 and rows[row]
+                and not any(rows[row & ~(1 << index)] for index in used if row >> index & 1)]
+    dual = [not rows[full & ~row] for row in range(size)]
+    sums = [row for row in range(size) if row & ~full == 0 and dual[row]
+            and not any(dual[row & ~(1 << index)] for index in used if row >> index & 1)]
+    if len(products) < 2:
+        return None, "one level, a NAND", None
+    if all(bin(row).count("1") == 1 for row in products):
+        return None, "one level, a NOR", None
+
+    # Write the shorter of the two forms
+    def names(row):
+        return [inputs[index] for index in used if row >> index & 1]
+    and_or = " + ".join("*".join(names(row)) for row in products)
+    or_and = "*".join(f"({'+'.join(names(row))})" if len(names(row)) > 1 else names(row)[0] for row in sums)
+    if len(and_or) <= len(or_and):
+        return [inputs[index] for index in used], "inverting AND-OR", f"!({and_or})"
+    return [inputs[index] for index in used], "inverting OR-AND", f"!({or_and})"
+
+
+def function_ban(inputs, outputs, tables):
+    """Text of the function ban on one cell, or None and the reason it does not apply"""
+    if len(outputs) != 1:
+        return None, f"{len(outputs)} outputs"
+    (pin, table), = tables.items()
+    if outputs[pin] is None:
+        return None, "output without a function"
+    if table is None:
+        return None, "output holds a state"
+    used, kind, form = and_or_form(table, inputs)
+    if used is None:
+        return None, kind
+    if len(used) < BANNED_INPUTS:
+        return None, f"{kind} of {len(used)} inputs"
+    return f"{kind} of {len(used)} inputs, {pin} = {form}", None
+
+
 def query_banned(platform, report=print):
-    """Banned cells of the kit, as {name: (reasons, threshold)}"""
-    inputs = {}
+    """Banned cells of the kit as {name: (reasons, threshold)}, kept cells of 5+ inputs as {name: reason}"""
+    views = {}
+    tables = {}
     threshold_of = {}
     files = [(threshold, path) for threshold, paths in liberty_files(platform).items() for path in paths]
 
@@ -108,24 +243,52 @@ def query_banned(platform, report=print):
         read = pool.map(read_cells, [path for _, path in files])
         for (threshold, path), cells in zip(files, read):
             report(f"read {len(cells)} cells from {os.path.basename(path)}")
-            for cell, pins in cells.items():
+            for cell, (inputs, outputs) in cells.items():
                 if not cell.endswith("_ASAP7_75t_" + THRESHOLDS[threshold]):
                     fail(f"{cell} in {os.path.basename(path)} is not named for {threshold}")
-                if inputs.setdefault(cell, pins) != pins:
-                    fail(f"{cell} has inputs {inputs[cell]} in one file and {pins} in {path}")
+                if len(inputs) > MAX_INPUTS:
+                    fail(f"{cell} has {len(inputs)} inputs, more than {MAX_INPUTS}")
+                if views.setdefault(cell, (inputs, outputs))[0] != inputs:
+                    fail(f"{cell} has inputs {views[cell][0]} in one file and {inputs} in {path}")
+                if sorted(views[cell][1]) != sorted(outputs):
+                    fail(f"{cell} has outputs {sorted(views[cell][1])} in one file and {sorted(outputs)} in {path}")
                 threshold_of[cell] = threshold
+
+                # Compare the functions as truth tables, so that the files may write them differently
+                for pin, function in outputs.items():
+                    try:
+                        table = None if function is None else truth_table(function, inputs)
+                    except ValueError as error:
+                        fail(f"{path}: function of {cell} pin {pin}: {error}")
+                    if tables.setdefault((cell, pin), table) != table:
+                        fail(f"{cell} pin {pin} has another function in {path}")
 
     # Apply the two bans
     banned = {}
-    for cell, pins in sorted(inputs.items()):
+    kept = {}
+    for cell, (inputs, outputs) in sorted(views.items()):
         reasons = []
         if drive_strength(cell) == BANNED_DRIVE:
-            reasons.append("drive 0.33")
-        if cell.startswith(("AOI", "OAI")) and len(pins) >= BANNED_INPUTS:
-            reasons.append(f"AOI/OAI {len(pins)} inputs")
+            reasons.append(("drive", "drive 0.33"))
+        text, reason = function_ban(inputs, outputs, {pin: tables[cell, pin] for pin in outputs})
+        if text:
+            reasons.append(("function", text))
+        elif len(inputs) >= BANNED_INPUTS:
+            kept[cell] = f"{len(inputs)} inputs, {reason}"
         if reasons:
             banned[cell] = (reasons, threshold_of[cell])
-    return banned, len(inputs)
+    return banned, kept, len(views)
+
+
+def by_base_name(entries):
+    """Lines of NAME  THRESHOLDS  TEXT for cells that share a text across threshold voltages"""
+    groups = {}
+    for cell, text in sorted(entries.items()):
+        base, suffix = cell.rsplit("_ASAP7_75t_", 1)
+        groups.setdefault((base, text), []).append(suffix)
+    order = list(THRESHOLDS.values())
+    return [f"  {base:18s}{' '.join(sorted(suffixes, key=order.index)):10s}{text}"
+            for (base, text), suffixes in sorted(groups.items())]
 
 
 def platform_file(platform, variable):
@@ -204,25 +367,27 @@ def main():
         os.remove(summary_path)
 
     # Query the banned cells
-    banned, cell_count = query_banned(args.platform)
+    banned, kept, cell_count = query_banned(args.platform)
     if not banned:
         fail("the query found no banned cell")
     with open(os.path.join(args.out, "banned_cells.txt"), "w") as handle:
         handle.write("".join(f"{cell}\n" for cell in sorted(banned)))
     print("banned cells:")
     for cell, (reasons, _) in sorted(banned.items()):
-        print(f"  {cell}  ({', '.join(reasons)})")
+        print(f"  {cell}  ({'; '.join(text for _, text in reasons)})")
+    print("cells of 5 or more inputs kept by their function:")
+    print("\n".join(by_base_name(kept)))
 
     # Count them by kind and threshold voltage
-    table = []
-    for kind, label in (("drive", "drive 0.33"), ("AOI/OAI", "AOI/OAI of 5+ inputs")):
-        counts = [sum(threshold == vt and any(reason.startswith(kind) for reason in reasons)
-                      for reasons, threshold in banned.values()) for vt in THRESHOLDS]
-        table.append(f"{label:22s}" + "  ".join(f"{vt} {count:3d}" for vt, count in zip(THRESHOLDS, counts)))
-    both = sum(len(reasons) > 1 for reasons, _ in banned.values())
-    table.append(f"{'both kinds':22s}{both}")
-    table.append(f"{'banned':22s}{len(banned)} of {cell_count} cells")
+    table = [f"{'':32s}" + "".join(f"{vt:>6s}" for vt in THRESHOLDS) + f"{'total':>7s}"]
+    rows = [(label, lambda kinds, kind=kind: kind in kinds) for kind, label in BAN_KINDS]
+    rows += [("both kinds", lambda kinds: len(kinds) > 1), ("banned", lambda kinds: True)]
+    for label, test in rows:
+        counts = [sum(threshold == vt and test({kind for kind, _ in reasons}) for reasons, threshold in banned.values())
+                  for vt in THRESHOLDS]
+        table.append(f"{label:32s}" + "".join(f"{count:6d}" for count in counts) + f"{sum(counts):7d}")
     print("\n".join(table))
+    listing = by_base_name({cell: "; ".join(text for _, text in reasons) for cell, (reasons, _) in banned.items()})
 
     # Derive the extraction rules
     rules_path = platform_file(args.platform, "RCX_RULES")
@@ -256,7 +421,9 @@ def main():
             "in rcx_patterns.rules.\n"
             "Layer RC for estimates: M1 to M7 and the signal and clock averages scaled, in setRC.tcl.\n"
             + upper_note +
-            "Resistances, spacings and every M8 and M9 coefficient are copied unchanged.\n")
+            "Resistances, spacings and every M8 and M9 coefficient are copied unchanged.\n\n"
+            "Banned cells by name, with the threshold voltages (R, L, SL) they are banned in:\n"
+            + "\n".join(listing) + "\n")
     print(f"wrote {args.out}")
 
 

@@ -11,9 +11,9 @@ parser.add_argument("--derived", required=True, help="folder of the correctly de
 parser.add_argument("--out", required=True, help="folder for the damaged copies")
 args = parser.parse_args()
 
-# Copy the derived files twice
+# Copy the derived files three times
 copies = {}
-for name in ("upper_layer", "edited_list"):
+for name in ("upper_layer", "edited_list", "extra_list"):
     copies[name] = os.path.join(args.out, name)
     shutil.rmtree(copies[name], ignore_errors=True)
     shutil.copytree(args.derived, copies[name])
@@ -36,10 +36,22 @@ for number, line in enumerate(lines):
 with open(rules_path, "w") as handle:
     handle.write("\n".join(lines))
 
-# Drop one name from the banned list
+# Drop the cell that only its function bans, as a list derived from the names would
 list_path = os.path.join(copies["edited_list"], "banned_cells.txt")
 with open(list_path) as handle:
     names = handle.read().split()
-print(f"banned list: {names[0]} removed")
+dropped = "A2O1A1O1Ixp25_ASAP7_75t_R"
+if dropped not in names:
+    raise SystemExit(f"{dropped} is not in {list_path}, so the case would test nothing")
+print(f"banned list: {dropped} removed")
 with open(list_path, "w") as handle:
-    handle.write("".join(f"{name}\n" for name in names[1:]))
+    handle.write("".join(f"{name}\n" for name in names if name != dropped))
+
+# Add a non-inverting AND-OR and a five-input NAND, which neither rule bans
+list_path = os.path.join(copies["extra_list"], "banned_cells.txt")
+with open(list_path) as handle:
+    names = handle.read().split()
+added = ["AO221x1_ASAP7_75t_R", "NAND5xp2_ASAP7_75t_R"]
+print(f"banned list: {' '.join(added)} added")
+with open(list_path, "w") as handle:
+    handle.write("".join(f"{name}\n" for name in sorted(names + added)))
