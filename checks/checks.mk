@@ -5,13 +5,37 @@ ifeq ($(origin layout_check),undefined)
 include $(CHECKS_ROOT)/tools/checks.mk
 endif
 
-CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
+# Level
+# vtu is release 1.0 and keeps build/flow and build/checks. A derivative has a build folder, design description
+# and locked limits of its own, and is built on the updated kit, so its clock tree is timed with the derived
+# layer RC.
+LEVEL ?= vtu
+ifeq ($(LEVEL),vtu)
 CHECKS_FLOW := $(CHECKS_ROOT)/build/flow
+CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
+CHECK_DESIGN := $(CHECKS_ROOT)/design.json
+CHECK_SET_RC := $(ASAP7)/setRC.tcl
+else
+CHECKS_FLOW := $(CHECKS_ROOT)/build/$(LEVEL)/flow
+CHECKS_BUILD := $(CHECKS_ROOT)/build/$(LEVEL)/checks
+CHECK_DESIGN := $(CHECKS_ROOT)/designs/$(LEVEL).json
+CHECK_SET_RC := $(CHECKS_ROOT)/build/eco/kit/setRC.tcl
+endif
+CHECK_LIMITS := $(CHECKS_ROOT)/signoff/$(LEVEL).limits.toml
+
+# Planned placed cells
+# The first estimate of vtu was 50,000. Trial synthesis at the smallest miss table gave about 63,000, and the
+# plan was corrected to that. vtu_miss16 adds what the step to 16 entries took in the trial runs.
+PLANNED_CELLS_vtu := 63000
+PLANNED_CELLS_vtu_miss16 := 72000
+CHECK_PLANNED_CELLS = $(or $(PLANNED_CELLS_$(LEVEL)),$(error no planned cell count for LEVEL=$(LEVEL)))
+
 CASES := $(CHECKS_ROOT)/tests/cases
 CHECK_CELL_LEFS := $(addprefix $(ASAP7)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeram7_128x64.lef fakeregfile_128x64.lef)
 CHECK_MACRO_MODELS := $(addprefix $(CHECKS_ROOT)/tb/macros/,fakeram7_64x256.v fakeram7_128x64.v fakeregfile_128x64.v)
-CHECK_RTL := $(addprefix $(CHECKS_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(CHECKS_ROOT)/design.json'))['files']))"))
+CHECK_RTL = $(addprefix $(CHECKS_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(CHECK_DESIGN)'))['files']))"))
+CHECK_MISS_ENTRIES = $(or $(MISS_ENTRIES),$(error no MISS_ENTRIES for LEVEL=$(LEVEL)))
 CHECK_PLACED := $(CHECKS_FLOW)/3_place.odb
 
 # Latest layouts
@@ -77,41 +101,48 @@ check-slvt-case:
 
 # Placed cells
 check-cells:
-	python3 $(CHECKS_ROOT)/checks/placed_cells.py $(CHECKS_FLOW)/3_place.def
+	python3 $(CHECKS_ROOT)/checks/placed_cells.py $(CHECKS_FLOW)/3_place.def --plan $(CHECK_PLANNED_CELLS) \
+	  --limits $(CHECK_LIMITS)
 
 check-cells-case:
 	@mkdir -p $(CHECKS_BUILD)
-	python3 $(CASES)/cells_bad/many_cells.py $(CHECKS_BUILD)/many_cells.def
-	$(call expect_failure,check-cells-case,python3 $(CHECKS_ROOT)/checks/placed_cells.py $(CHECKS_BUILD)/many_cells.def)
+	python3 $(CASES)/cells_bad/many_cells.py $(CHECKS_BUILD)/many_cells.def $(CHECK_LIMITS)
+	$(call expect_failure,check-cells-case,python3 $(CHECKS_ROOT)/checks/placed_cells.py $(CHECKS_BUILD)/many_cells.def \
+	  --plan $(CHECK_PLANNED_CELLS) --limits $(CHECK_LIMITS))
 
 # Scan shift through every chain of the stitched netlist
+# The chain count is the width of the netlist's scan outputs, and the chain length follows from its scan flops.
+scan_chains = $$(( $$(sed -n 's/^ *output \[\([0-9]*\):0\] scan_out;/\1 + 1/p' $(1)) ))
+
 check-scan: $(CELL_MODELS)/done
 	@echo "check-scan: chains of $(or $(SCAN_ODB),no stitched database)"
 	$(call layout_netlist,$(or $(SCAN_ODB),$(CHECK_PLACED)),$(CHECKS_BUILD)/scan/vtu.v)
 	@$(call simulate,$(CHECKS_BUILD)/scan/shift.log,-nospecify $(CHECKS_BUILD)/scan/vtu.v \
 	  $(addprefix -v ,$(wildcard $(CELL_MODELS)/*.v) $(CHECK_MACRO_MODELS)) $(CHECKS_ROOT)/checks/scan_shift_tb.sv \
-	  --top scan_shift_tb +scan_flops=$$(grep -c '^ *SDFH' $(CHECKS_BUILD)/scan/vtu.v))
+	  --top scan_shift_tb -GCHAINS=$(call scan_chains,$(CHECKS_BUILD)/scan/vtu.v) \
+	  +scan_flops=$$(grep -c '^ *SDFH' $(CHECKS_BUILD)/scan/vtu.v))
 
 check-scan-case: $(CELL_MODELS)/done
 	$(call expect_failure,check-scan-case,$(call simulate,$(CHECKS_BUILD)/scan_case/shift.log,-nospecify \
 	  $(CASES)/scan_bad/vtu.v $(addprefix -v ,$(wildcard $(CELL_MODELS)/*.v)) $(CHECKS_ROOT)/checks/scan_shift_tb.sv \
-	  --top scan_shift_tb +scan_flops=32))
+	  --top scan_shift_tb -GCHAINS=$(call scan_chains,$(CASES)/scan_bad/vtu.v) +scan_flops=32))
 
 # Control outputs after reset, in four states
 check-reset-state:
 	@$(call simulate,$(CHECKS_BUILD)/reset_state/sim.log,$(CHECK_RTL) $(CHECK_MACRO_MODELS) \
 	  -v $(ASAP7)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CHECKS_ROOT)/checks/reset_state_tb.sv \
-	  --top reset_state_tb --seed 1)
+	  --top reset_state_tb -GMISS_ENTRIES=$(CHECK_MISS_ENTRIES) --seed 1)
 
 check-reset-state-case:
 	$(call expect_failure,check-reset-state-case,$(call simulate,$(CHECKS_BUILD)/reset_state_case/sim.log,\
-	  $(CASES)/reset_state_bad/vtu.sv $(CHECKS_ROOT)/checks/reset_state_tb.sv --top reset_state_tb --seed 1))
+	  $(CASES)/reset_state_bad/vtu.sv $(CHECKS_ROOT)/checks/reset_state_tb.sv --top reset_state_tb \
+	  -GMISS_ENTRIES=$(CHECK_MISS_ENTRIES) --seed 1))
 
 # Port flop clock arrival, once a clock tree exists
 check-port-clock:
 	@test -f $(CHECKS_FLOW)/4_cts.odb || { echo "FAIL check-port-clock: not run, there is no $(CHECKS_FLOW)/4_cts.odb yet"; exit 1; }
 	@$(call layout_check,$(CHECKS_ROOT)/checks/port_clock_skew.tcl,$(CHECKS_BUILD)/port_clock/skew.log,\
-	  LIB_FILES='$(CHECK_LIBERTY)' ODB=$(CHECKS_FLOW)/4_cts.odb SDC=$(CHECKS_FLOW)/4_cts.sdc PLATFORM_DIR=$(ASAP7))
+	  LIB_FILES='$(CHECK_LIBERTY)' ODB=$(CHECKS_FLOW)/4_cts.odb SDC=$(CHECKS_FLOW)/4_cts.sdc SET_RC_TCL=$(CHECK_SET_RC))
 
 check-port-clock-case:
 	@test -f $(CHECKS_FLOW)/4_cts.odb || { echo "FAIL check-port-clock-case: not run, there is no $(CHECKS_FLOW)/4_cts.odb yet"; exit 1; }
@@ -119,4 +150,4 @@ check-port-clock-case:
 	  ODB=$(CHECKS_FLOW)/4_cts.odb DAMAGED=$(CHECKS_BUILD)/port_clock_case/late.odb)
 	$(call expect_failure,check-port-clock-case,$(call layout_check,$(CHECKS_ROOT)/checks/port_clock_skew.tcl,\
 	  $(CHECKS_BUILD)/port_clock_case/skew.log,LIB_FILES='$(CHECK_LIBERTY)' \
-	  ODB=$(CHECKS_BUILD)/port_clock_case/late.odb SDC=$(CHECKS_FLOW)/4_cts.sdc PLATFORM_DIR=$(ASAP7)))
+	  ODB=$(CHECKS_BUILD)/port_clock_case/late.odb SDC=$(CHECKS_FLOW)/4_cts.sdc SET_RC_TCL=$(CHECK_SET_RC)))

@@ -4,7 +4,7 @@
 foreach lib $::env(LIB_FILES) { read_liberty $lib }
 read_db $::env(ODB)
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(SET_RC_TCL)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -2,7 +2,9 @@
 
 `timescale 1ns/1ps
 
-module reset_state_tb;
+module reset_state_tb #(
+  parameter int MISS_ENTRIES = 8
+);
 
   localparam int WATCH_CYCLES = 300;
 
@@ -35,7 +37,7 @@ module reset_state_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
-  vtu dut (.*);
+  vtu #(.MISS_ENTRIES(MISS_ENTRIES)) dut (.*);
 
   // Run both clocks
   always #0.4705 clk = ~clk;
@@ -60,7 +62,7 @@ module reset_state_tb;
 
   initial begin
     // Release the APB reset, then the core reset
-    $display("reset_state: both resets asserted");
+    $display("reset_state: both resets asserted, %0d miss entries", MISS_ENTRIES);
     repeat (4) @(negedge apb_clk);
     apb_rst_n = 1'b1;
     repeat (20) @(negedge clk);

@@ -2,9 +2,9 @@
 
 `timescale 1ns/1ps
 
-module scan_shift_tb;
-
-  localparam int CHAINS = 16;
+module scan_shift_tb #(
+  parameter int CHAINS = 16
+);
 
   logic         clk = 1'b1;
   logic         rst_n = 1'b1;
@@ -49,7 +49,9 @@ module scan_shift_tb;
 
   initial begin
     if (!$value$plusargs("scan_flops=%d", scan_flops)) $fatal(1, "FAIL scan shift: no +scan_flops given");
-    cycles = scan_flops / 8 + 200;
+
+    // Allow twice the length of evenly cut chains
+    cycles = 2 * scan_flops / CHAINS + 200;
     sent = new[cycles];
     seen = new[cycles];
 
@@ -80,7 +82,8 @@ module scan_shift_tb;
         if (!$isunknown(seen[t][c])) length = t;
       end
       if (length <= 0) begin
-        $display("scan_shift: chain %0d: %s", c, length < 0 ? "no known bit came out" : "the output is known before any shift");
+        if (length < 0) $display("scan_shift: chain %0d: no known bit came out in %0d cycles", c, cycles);
+        else $display("scan_shift: chain %0d: the output is known before any shift", c);
         failures++;
         continue;
       end

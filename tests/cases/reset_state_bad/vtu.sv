@@ -1,6 +1,8 @@
 // Design with a ready flop that no reset sets
 
-module vtu (
+module vtu #(
+  parameter int MISS_ENTRIES = 8
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         apb_clk,
