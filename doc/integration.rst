@@ -104,6 +104,7 @@ as an ECO on the frozen database. ``make views`` builds the views into
 ``build/views/`` from the ECO's database (``VIEWS_SOURCE``, by default
 ``build/eco``), and it copies the frozen database that the ECO started from
 (``FROZEN_DIR``, by default ``build/flow``) into ``build/views/frozen/``.
+Set ``VIEWS_DIR`` to build them in another folder.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +128,8 @@ as an ECO on the frozen database. ``make views`` builds the views into
      - ``vtu_SS.lib``, ``vtu_FF.lib``
      - Written from the ECO's database and the corner's parasitics, one
        corner in each session, with the functional constraints less their
-       driving cells
+       driving cells. The setup and hold constraints are then made to
+       follow the input edge as flat timing does.
      - SS and FF, ``func``
    * - Netlist
      - ``vtu.v``
@@ -160,25 +162,77 @@ drivers are not counted twice. The models ignore the block's path exceptions
 that name an end point, so they time the scan outputs, which the functional
 mode cuts.
 
+The layout tool's model writer keeps the delay of each input's port net as
+it is for a sharp edge. In flat timing the late delay of a long port net
+grows with the edge. On some APB and fill inputs it grows by 4 ps at 40 ps
+and by up to 8.4 ps at 160 ps and more, and the written setup constraints
+were short by that much. The session that writes a model therefore also
+times every input at edges from 0 to 320 ps, and each setup and hold table
+is moved along its data edge so that it steps as flat timing does. The clock
+edge needs no such change. With this, you need no margin beyond your own for
+slow drivers.
+
 ``make check-views`` reads every view back. It loads the abstract over the
 kit's technology and compares its outline with the DEF's die and its pins
 with the block's ports. It loads each model and compares its ports, and it
 reads both modes' constraints at every corner with the netlist and the
 corner's parasitics, which must annotate every net that has a load. It then
 times each model in a wrapper and the netlist flat, with the same
-constraints, at two conditions: ports driven with 0 ps edges into 5 fF, and
-with 40 ps edges into 20 fF. For each input the model's setup and hold
-constraints are compared with the flat required times at its first register,
-and for each output the clock-to-output delay with the flat arrival. Ports
-under a path exception or case analysis (the resets, ``scan_en`` and the scan
-ports) are left out. Every value must agree within 5 ps, which is half a
-percent of the period. Model and flat timing come from the same timer, so
-they differ only where the model interpolates its tables and where it
-follows an input's edge rate more coarsely than flat timing. At 80 to 160 ps
-edges the setup constraints of some APB and fill inputs were up to 6 ps
-short of flat timing, so leave that margin where your drivers are slow.
-``make check-views-case`` delays one setup arc of a model by 50 ps and
-passes only when the check fails on it.
+constraints, under the conditions below. For each input the model's setup
+and hold constraints are compared with the flat required times at its first
+register, and for each output the late and early clock-to-output delays
+with the flat arrivals. Ports under a path exception or case analysis (the
+resets, ``scan_en`` and the scan ports) are left out. Every value must agree
+within 5 ps, which is half a percent of the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Edge at every input
+     - Load on every output
+     - Covers
+   * - 0 ps
+     - None
+     - A corner of the models' tables
+   * - 0 ps
+     - Each output's limit
+     - A corner of the models' tables
+   * - 250 ps
+     - None
+     - A corner of the models' tables
+   * - 250 ps
+     - Each output's limit
+     - A corner of the models' tables
+   * - 120 ps
+     - 10 fF
+     - A mid point
+   * - 40 ps
+     - 20 fF
+     - A point within
+   * - 80 ps
+     - 5 fF
+     - A point within
+   * - 160 ps
+     - Each output's limit
+     - A point within
+
+An output's limit is its ``max_capacitance`` less the pin capacitance that
+the model counts itself, from 17.8 fF up. The edges end below the smallest
+``max_transition`` of the inputs, 258 ps. On the release views the check
+compares 22,592 values at each corner, and the largest difference is 1.6 ps
+at SS and 1.3 ps at FF, both on APB write data at 120 ps, between two edges
+of the tables. The check prints the worst value of each kind at each
+condition. ``make check-views-case`` runs it on two bad slow models, one
+with a setup arc 50 ps late and one as the writer left it, and passes only
+when the check fails on both.
+
+The 16-entry derivative has views of its own. ``make views check-views
+LEVEL=vtu_miss16`` builds them from its flow build, ``build/vtu_miss16/flow``,
+whose parasitics are extracted with the kit update's rules, into
+``build/vtu_miss16/views/``. The derivative is built on the updated kit
+without an ECO, so its views have the same files except ``frozen/``, and the
+same check reads them back.
 
 The 12 SRAMs have typical Liberty views only, which serve at every corner.
 Every figure that passes through an SRAM is therefore an estimate, derated

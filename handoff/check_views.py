@@ -15,6 +15,16 @@ EXCEPTIONS = ("set_false_path", "set_max_delay", "set_min_delay", "set_multicycl
 CLOCK_TYPES = {"min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path"}
 CHECK_TYPES = {"setup_rising": "setup", "hold_rising": "hold"}
 DELAY_TYPES = {"rising_edge"}
+KINDS = {"setup": "setup", "hold": "hold", "max": "late output", "min": "early output"}
+
+# Conditions of the comparison
+# Each is an edge (ps) at every input and a load (fF) at every output. A load of "limit" puts on each output what
+# its max_capacitance leaves beside the model's own pin capacitance, the last index of its tables. The points
+# take the corners of that range, with edges up to the inputs' smallest transition limit of 258 ps, a mid point,
+# and the conditions given in the integration notes.
+POINTS = "0:0 0:limit 250:0 250:limit 120:10 40:20 80:5 160:limit"
+LOAD = r"limit|\d+(?:\.\d+)?"
+
 ALLOWED_WARNINGS = {
     # The readback links the netlist from Liberty alone, which is enough for timing.
     "LPN-0068",
@@ -138,6 +148,14 @@ class Model:
             for pin in bus.groups("pin"):
                 name = pin.name() if "[" in pin.name() else f"{bus.name()}[{pin.name()}]"
                 self.pins[name] = pin
+
+        # Find the load that brings each output to its limit
+        # The model counts its own pin capacitance into the load, so the limit is max_capacitance less that.
+        self.limits = {}
+        for name, pin in self.pins.items():
+            if pin.attributes.get("direction") == ["output"] and "max_capacitance" in pin.attributes:
+                self.limits[name] = float(pin.attributes["max_capacitance"][0]) - \
+                    float(pin.attributes.get("capacitance", ["0"])[0])
 
     def unexpected_types(self, clocks):
         found = []
@@ -282,8 +300,8 @@ def read_timing_report(path, problems):
             elif NONE_LINE.match(line) and point is not None:
                 direction, port, side, edge = NONE_LINE.match(line).groups()
                 point["paths"].setdefault((direction, port, side, edge), [])
-            elif words[:1] == ["point"] and len(words) == 3:
-                point = {"slew": float(words[1]), "load": float(words[2]), "paths": {}}
+            elif words[:1] == ["point"] and len(words) == 3 and re.fullmatch(LOAD, words[2]):
+                point = {"slew": float(words[1]), "load": words[2], "paths": {}}
                 result["points"].append(point)
             elif words[:1] == ["clock"] and len(words) == 3:
                 result["clocks"][words[1]] = float(words[2])
@@ -322,12 +340,17 @@ def compare_corner(corner, flat, model, excepted, tolerance, problems):
     compared = 0
     model_only = set()
     memories = set()
-    if len(flat["points"]) != len(model["points"]):
+    groups = {}
+    if [(point["slew"], point["load"]) for point in flat["points"]] != \
+            [(point["slew"], point["load"]) for point in model["points"]]:
         problems.add(f"{corner}: flat and model timing have different conditions")
     for flat_point, model_point in zip(flat["points"], model["points"]):
-        condition = f"at {flat_point['slew']:g} ps, {flat_point['load']:g} fF"
+        load = flat_point["load"]
+        condition = f"at {flat_point['slew']:g} ps, " + \
+            ("each output at its limit" if load == "limit" else f"{float(load):g} fF")
         flat_values = port_values(flat_point, flat["clocks"], memories)
         model_values = port_values(model_point, model["clocks"])
+        point_worst = {}
         for (port, key, edge, clock), value in sorted(flat_values.items()):
             if port in excepted:
                 continue
@@ -337,12 +360,22 @@ def compare_corner(corner, flat, model, excepted, tolerance, problems):
                 continue
             difference = stated - value
             compared += 1
+            groups.setdefault(port.split("[")[0], set()).add(port)
+            count, largest, where = point_worst.get(key, (0, 0.0, ""))
+            if abs(difference) >= abs(largest):
+                largest, where = difference, f"{port} {edge}"
+            point_worst[key] = (count + 1, largest, where)
             if abs(difference) > abs(worst[0]):
                 worst = (difference, f"{port} {key} {edge} {condition}")
             if abs(difference) > tolerance:
                 problems.add(f"{corner}: {port} {key} {edge} {condition}: model {stated:.2f} ps, "
                              f"flat {value:.2f} ps, off by {difference:+.2f} ps")
+        step(f"{corner} {condition}: " + ", ".join(
+            f"{KINDS[key]} {point_worst[key][0]} values, worst {point_worst[key][1]:+.2f} ps ({point_worst[key][2]})"
+            for key in KINDS if key in point_worst))
         model_only.update(port for port, _, _, _ in set(model_values) - set(flat_values) if port not in excepted)
+    step(f"{corner}: ports compared by group: " +
+         ", ".join(f"{name} {len(ports)}" for name, ports in sorted(groups.items())))
     return compared, worst, model_only, memories - excepted
 
 
@@ -392,6 +425,13 @@ def write_wrapper(netlist, sdc, verilog, constraints):
     return len(ports)
 
 
+def write_limit_loads(model, path):
+    with open(path, "w") as handle:
+        for name, load in sorted(model.limits.items()):
+            handle.write(f"{name} {max(load, 0.0):.4f}\n")
+    return len(model.limits)
+
+
 def time_ports(args, name, variables, problems):
     report = os.path.join(args.work, f"{name}.txt")
     log = os.path.join(args.work, f"{name}.log")
@@ -426,8 +466,9 @@ def main():
     parser.add_argument("--model-corners", default="SS FF", help="corners that have a timing model")
     parser.add_argument("--model", action="append", default=[], metavar="CORNER=FILE",
                         help="a timing model to check in place of the view's own")
-    parser.add_argument("--points", default="0:5 40:20",
+    parser.add_argument("--points", default=POINTS,
                         help="port slews (ps) and output loads (fF) at which model and flat timing are compared")
+    parser.add_argument("--no-frozen", action="store_true", help="the views hold no frozen database")
     parser.add_argument("--tolerance", type=float, default=5.0, help="largest difference allowed, in ps")
     parser.add_argument("--work", required=True, help="folder for the sessions' scripts and reports")
     args = parser.parse_args()
@@ -440,13 +481,16 @@ def main():
     models.update(dict(entry.split("=", 1) for entry in args.model))
     os.makedirs(args.work, exist_ok=True)
     problems = Problems()
+    for point in args.points.split():
+        if not re.fullmatch(rf"\d+(?:\.\d+)?:(?:{LOAD})", point):
+            problems.add(f"condition {point} is not EDGE:LOAD")
     for corner in set(models) - set(corners):
         problems.add(f"model corner {corner} has no cell Liberty")
 
     # Check that every view is there
     files = [f"{DESIGN}.gds", f"{DESIGN}.lef", f"{DESIGN}.v", f"{DESIGN}_func.sdc", f"{DESIGN}_shift.sdc"] + \
         [f"{DESIGN}_{corner}.spef" for corner in corners] + \
-        [f"frozen/{DESIGN}.{suffix}" for suffix in ("odb", "def", "v", "gds")]
+        ([] if args.no_frozen else [f"frozen/{DESIGN}.{suffix}" for suffix in ("odb", "def", "v", "gds")])
     for name in files:
         path = os.path.join(views, name)
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
@@ -454,7 +498,7 @@ def main():
     for corner, path in models.items():
         if not os.path.isfile(path):
             problems.add(f"timing model {path} of {corner} is missing")
-    for gds in (f"{DESIGN}.gds", f"frozen/{DESIGN}.gds"):
+    for gds in [f"{DESIGN}.gds"] + ([] if args.no_frozen else [f"frozen/{DESIGN}.gds"]):
         path = os.path.join(views, gds)
         if os.path.isfile(path):
             with open(path, "rb") as handle:
@@ -508,6 +552,7 @@ def main():
          if abstract["size"] else "abstract: no size")
 
     # Compare each model's ports with the design's
+    parsed_models = {}
     for corner, path in models.items():
         model = loaded.get(path)
         if model is None or model["cells"] != 1:
@@ -525,6 +570,7 @@ def main():
         except (ValueError, IndexError) as error:
             problems.add(f"{path} does not parse: {error}")
             continue
+        parsed_models[corner] = parsed
         for found in parsed.unexpected_types(clock_ports(os.path.join(views, f"{DESIGN}_func.sdc"))):
             problems.add(f"{corner}: unexpected timing type {found}")
         step(f"model {corner}: library {model['library']}, {len(model['pins'])} ports, {len(parsed.pins)} pin groups")
@@ -566,15 +612,25 @@ def main():
     # Time the netlist flat, and each model in its wrapper
     summary = {}
     for corner in models:
+        if corner not in parsed_models:
+            continue
+        if not parsed_models[corner].limits:
+            problems.add(f"{corner}: the model gives no output a max_capacitance")
+            continue
+        loads = os.path.join(args.work, f"limit_loads_{corner}.txt")
+        count = write_limit_loads(parsed_models[corner], loads)
+        step(f"{corner}: {count} outputs loaded to their limit where a condition asks for it, from "
+             f"{min(parsed_models[corner].limits.values()):.1f} fF up")
         flat = time_ports(args, f"flat_{corner}",
                           {"LIB_FILES": corners[corner], "NETLIST": netlist, "DESIGN": DESIGN,
                            "SPEF": os.path.join(views, f"{DESIGN}_{corner}.spef"), "SDC": resolved,
-                           "PORT_POINTS": args.points}, problems)
+                           "PORT_POINTS": args.points, "LIMIT_LOADS": loads}, problems)
         if flat is None:
             continue
         model = time_ports(args, f"model_{corner}_wrapped",
                            {"LIB_FILES": models[corner], "NETLIST": wrapper, "DESIGN": f"{DESIGN}_wrapper",
-                            "SPEF": "", "SDC": wrapper_sdc, "PORT_POINTS": args.points}, problems)
+                            "SPEF": "", "SDC": wrapper_sdc, "PORT_POINTS": args.points, "LIMIT_LOADS": loads},
+                           problems)
         if model is None:
             continue
         untimed |= model["untimed"]

@@ -74,10 +74,17 @@ if {$::env(PORT_POINTS) ne ""} {
 }
 
 # Time the ports at each slew and load of the comparison
+# A load of "limit" gives each output the load of its line in the file LIMIT_LOADS.
 foreach point $::env(PORT_POINTS) {
   lassign [split $point :] slew load
   set_input_transition $slew [all_inputs]
-  set_load $load [all_outputs]
+  if {$load eq "limit"} {
+    set file [open $::env(LIMIT_LOADS)]
+    foreach {name value} [read $file] { set_load $value [get_ports $name] }
+    close $file
+  } else {
+    set_load $load [all_outputs]
+  }
   puts $report "point $slew $load"
 
   # Time each input to its first registers
@@ -99,6 +106,6 @@ foreach point $::env(PORT_POINTS) {
       }
     }
   }
-  puts "readback: ports timed at $slew ps and $load fF"
+  puts "readback: ports timed at $slew ps edges and [expr {$load eq "limit" ? "limit" : "$load fF"}] loads"
 }
 close $report

@@ -8,12 +8,23 @@ ifeq ($(origin views_script),undefined)
 include $(VTU_ROOT)/tools/views.mk
 endif
 
-# Sources and output
-# The views stand for the database after the kit-update ECO. The database that the ECO started from is kept
-# beside them.
+# Sources and output of each level
+# The views of vtu stand for the database after the kit-update ECO, and the database that the ECO started from
+# is kept beside them. A derivative is built on the updated kit from synthesis on, so its views come from its
+# own flow build, with no ECO and no frozen database.
+LEVEL ?= vtu
+ifeq ($(LEVEL),vtu)
 VIEWS_SOURCE ?= $(VTU_ROOT)/build/eco
 FROZEN_DIR ?= $(VTU_ROOT)/build/flow
+VIEWS_FROZEN ?= $(FROZEN_DIR)
 VIEWS_DIR ?= $(VTU_ROOT)/build/views
+VIEWS_RULES ?= $(wildcard $(VIEWS_SOURCE)/kit/rcx_patterns.rules)
+else
+VIEWS_SOURCE ?= $(VTU_ROOT)/build/$(LEVEL)/flow
+VIEWS_FROZEN ?=
+VIEWS_DIR ?= $(VTU_ROOT)/build/$(LEVEL)/views
+VIEWS_RULES ?= $(VTU_ROOT)/build/eco/kit/rcx_patterns.rules
+endif
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_STAMPS = $(VIEWS_WORK)/stamps
 VIEWS_DATABASE = $(VIEWS_SOURCE)/6_final.odb
@@ -24,9 +35,8 @@ VIEWS_MODES := func shift
 VIEWS_SCRIPTS := $(VTU_ROOT)/handoff
 
 # Parasitics of the kit update
-# Each corner's SPEF is taken from the source where it has one. A kit-update build has one SPEF, extracted with
-# its updated rules, which serves every corner. VIEWS_EXTRACT=1 extracts anew with those rules instead.
-VIEWS_RULES ?= $(wildcard $(VIEWS_SOURCE)/kit/rcx_patterns.rules)
+# Each corner's SPEF is taken from the source where it has one. A build on the updated kit has one SPEF,
+# extracted with its rules, which serves every corner. VIEWS_EXTRACT=1 extracts anew with those rules instead.
 VIEWS_EXTRACT ?= 0
 
 # Cell Liberty of a corner
@@ -37,15 +47,16 @@ views_liberty = $(foreach vt,LVT RVT SLVT,$(VIEWS_PLATFORM)/lib/NLDM/asap7sc7p5t
   $(foreach macro,fakeram7_64x256 fakeram7_128x64 fakeregfile_128x64,$(VIEWS_PLATFORM)/lib/NLDM/$(macro).lib)
 
 VIEWS_FILES = $(addprefix $(VIEWS_DIR)/,vtu.gds vtu.lef vtu.v $(VIEWS_CORNERS:%=vtu_%.spef) \
-  $(VIEWS_MODEL_CORNERS:%=vtu_%.lib) $(VIEWS_MODES:%=vtu_%.sdc) frozen/vtu.odb frozen/vtu.def frozen/vtu.v \
-  frozen/vtu.gds)
+  $(VIEWS_MODEL_CORNERS:%=vtu_%.lib) $(VIEWS_MODES:%=vtu_%.sdc) \
+  $(if $(VIEWS_FROZEN),frozen/vtu.odb frozen/vtu.def frozen/vtu.v frozen/vtu.gds))
 
 .PHONY: views check-views check-views-case FORCE
 .PRECIOUS: $(addprefix $(VIEWS_STAMPS)/,copy_%.sum frozen_%.sum spef_%.sum model_%.sum sdc_%.sum)
 FORCE:
 
 views: $(VIEWS_FILES)
-	@echo "views: $(VIEWS_DIR) holds the views of $(VIEWS_SOURCE) and the frozen database of $(FROZEN_DIR)"
+	@echo "views: $(VIEWS_DIR) holds the $(LEVEL) views of $(VIEWS_SOURCE)$(if $(VIEWS_FROZEN), and the frozen \
+	  database of $(VIEWS_FROZEN))"
 
 # Content stamps of the sources
 $(VIEWS_STAMPS)/database.sum: FORCE
@@ -56,7 +67,7 @@ $(VIEWS_STAMPS)/copy_%.sum: FORCE
 	$(call content_stamp,$@,$(VIEWS_SOURCE)/6_final.$*,)
 
 $(VIEWS_STAMPS)/frozen_%.sum: FORCE
-	$(call content_stamp,$@,$(FROZEN_DIR)/6_final.$*,)
+	$(call content_stamp,$@,$(VIEWS_FROZEN)/6_final.$*,)
 
 # Layout and netlist, copied
 $(VIEWS_DIR)/vtu.gds: $(VIEWS_STAMPS)/copy_gds.sum
@@ -67,7 +78,7 @@ $(VIEWS_DIR)/vtu.v: $(VIEWS_STAMPS)/copy_v.sum
 
 $(VIEWS_DIR)/frozen/vtu.%: $(VIEWS_STAMPS)/frozen_%.sum
 	@mkdir -p $(@D)
-	cp $(FROZEN_DIR)/6_final.$* $@
+	cp $(VIEWS_FROZEN)/6_final.$* $@
 
 # Abstract
 $(VIEWS_STAMPS)/abstract.sum: $(VIEWS_STAMPS)/database.sum FORCE
@@ -104,11 +115,16 @@ endif
 
 # Timing model of each corner
 # The model is written from the functional constraints without their driving cells, since a driving cell on the
-# clock port would count into every arc, and the top times its own drivers.
+# clock port would count into every arc, and the top times its own drivers. The writer keeps each port net's
+# delay as it is for a sharp edge, but the late delay of a long port net grows with the edge, by up to 8.4 ps
+# from 160 ps on. The session therefore also times every input at each edge of VIEWS_EDGES (ps), and the setup
+# and hold constraints are taken along the data edge from those figures.
+VIEWS_EDGES := 0 5 10 20 40 80 160 240 320
+
 $(VIEWS_STAMPS)/model_%.sum: $(VIEWS_STAMPS)/database.sum $(VIEWS_DIR)/vtu_%.spef FORCE
 	$(call content_stamp,$@,$(VIEWS_STAMPS)/database.sum $(VIEWS_DIR)/vtu_$*.spef \
 	  $(VTU_ROOT)/constraints/vtu_func.sdc /opt/signoff/sdc.tcl $(VIEWS_SCRIPTS)/timing_model.tcl \
-	  $(VIEWS_SCRIPTS)/views.mk,$(call views_liberty,$*))
+	  $(VIEWS_SCRIPTS)/model_edges.py $(VIEWS_SCRIPTS)/views.mk,$(call views_liberty,$*) $(VIEWS_EDGES))
 
 $(VIEWS_MODEL_CORNERS:%=$(VIEWS_DIR)/vtu_%.lib): $(VIEWS_DIR)/vtu_%.lib: $(VIEWS_STAMPS)/model_%.sum
 	@echo "views: timing model at $*"
@@ -117,8 +133,11 @@ $(VIEWS_MODEL_CORNERS:%=$(VIEWS_DIR)/vtu_%.lib): $(VIEWS_DIR)/vtu_%.lib: $(VIEWS
 	@! grep -n 'set_driving_cell' $(VIEWS_WORK)/model_$*.sdc
 	$(call views_script,$(VIEWS_SCRIPTS)/timing_model.tcl,$(VIEWS_WORK)/model_$*.log,\
 	  LIB_FILES='$(call views_liberty,$*)' ODB=$(VIEWS_DATABASE) SPEF=$(VIEWS_DIR)/vtu_$*.spef \
-	  SDC=$(VIEWS_WORK)/model_$*.sdc CORNER=$* MODEL=$@)
-	@grep -A2 '^model:' $(VIEWS_WORK)/model_$*.log
+	  SDC=$(VIEWS_WORK)/model_$*.sdc READ_SDC=$(VIEWS_WORK)/model_$*_read.sdc CORNER=$* \
+	  MODEL=$(VIEWS_WORK)/written_$*.lib EDGES='$(VIEWS_EDGES)' EDGE_TIMING=$(VIEWS_WORK)/edges_$*.txt)
+	@grep -A2 '^model: $*' $(VIEWS_WORK)/model_$*.log
+	python3 $(VIEWS_SCRIPTS)/model_edges.py --model $(VIEWS_WORK)/written_$*.lib \
+	  --timing $(VIEWS_WORK)/edges_$*.txt --out $@
 
 # Constraints of each mode, resolved against the built tree at the slow and fast corners
 $(VIEWS_STAMPS)/sdc_%.sum: $(VIEWS_STAMPS)/database.sum $(VIEWS_MODEL_CORNERS:%=$(VIEWS_DIR)/vtu_%.spef) FORCE
@@ -138,23 +157,31 @@ $(VIEWS_MODES:%=$(VIEWS_DIR)/vtu_%.sdc): $(VIEWS_DIR)/vtu_%.sdc: $(VIEWS_STAMPS)
 
 # View check
 VIEWS_CHECK = python3 $(VIEWS_SCRIPTS)/check_views.py --views $(VIEWS_DIR) --def $(VIEWS_SOURCE)/6_final.def \
-  --tech-lef $(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef --session '$(VIEWS_SESSION)'
+  --tech-lef $(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef --session '$(VIEWS_SESSION)' \
+  $(if $(VIEWS_FROZEN),,--no-frozen)
 
 check-views: views
 	$(VIEWS_CHECK) --work $(VIEWS_WORK)/check \
 	  $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) '$(call views_liberty,$(corner))')
 
-# The check must fail on a slow model with one setup arc 50 ps late
+# Check of the check on a bad slow model
+# $(call views_case,NAME,MODEL,PROBLEM): the check with MODEL in place of the slow model must fail and report
+# PROBLEM, an extended regular expression.
+define views_case
+	@echo "check-views-case: $(1)"
+	@if $(VIEWS_CHECK) --work $(VIEWS_WORK)/case/$(1) --model SS=$(2) --model-corners SS \
+	  --corner SS '$(call views_liberty,SS)' >$(VIEWS_WORK)/case/$(1).log 2>&1; then \
+	  tail -20 $(VIEWS_WORK)/case/$(1).log; echo "FAIL check-views-case: the check passed $(1)"; exit 1; \
+	elif grep -q '^FAIL ' $(VIEWS_WORK)/case/$(1).log && grep -qE '^  problem: $(3)' $(VIEWS_WORK)/case/$(1).log; \
+	then grep -E '^  problem|^FAIL' $(VIEWS_WORK)/case/$(1).log | tail -6; \
+	  echo "PASS check-views-case: the check failed on $(1), as it must"; \
+	else tail -20 $(VIEWS_WORK)/case/$(1).log; echo "FAIL check-views-case: the check missed $(1)"; exit 1; fi
+endef
+
+# The check must fail on a slow model with one setup arc 50 ps late, and on the slow model as the writer left it,
+# whose setup constraints follow the input edge too little
 check-views-case: views
 	@mkdir -p $(VIEWS_WORK)/case
 	python3 $(VTU_ROOT)/tests/cases/views_bad/perturb_arc.py $(VIEWS_DIR)/vtu_SS.lib $(VIEWS_WORK)/case/vtu_SS.lib
-	@echo "check-views-case: running the check on the perturbed model"
-	@if $(VIEWS_CHECK) --work $(VIEWS_WORK)/case/check --model SS=$(VIEWS_WORK)/case/vtu_SS.lib \
-	  --model-corners SS --corner SS '$(call views_liberty,SS)' >$(VIEWS_WORK)/case/check.log 2>&1; then \
-	  tail -20 $(VIEWS_WORK)/case/check.log; echo "FAIL check-views-case: the check passed a bad model"; exit 1; \
-	elif grep -q '^FAIL ' $(VIEWS_WORK)/case/check.log && grep -q '^  problem: SS: req_valid setup' \
-	  $(VIEWS_WORK)/case/check.log; then \
-	  grep -E '^  problem|^FAIL' $(VIEWS_WORK)/case/check.log | tail -8; \
-	  echo "PASS check-views-case: the check failed on the perturbed model, as it must"; \
-	else tail -20 $(VIEWS_WORK)/case/check.log; echo "FAIL check-views-case: the check missed the late arc"; \
-	  exit 1; fi
+	$(call views_case,late_arc,$(VIEWS_WORK)/case/vtu_SS.lib,SS: req_valid setup)
+	$(call views_case,written_model,$(VIEWS_WORK)/written_SS.lib,SS: \S+ setup (rise|fall) at 250 ps)
