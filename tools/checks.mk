@@ -45,3 +45,6 @@ $(CELL_MODELS)/done:
 # $(call simulate,LOG,WORDS) is one shell command, which passes only on exit 0 with a PASS line.
 simulate = mkdir -p $(dir $(1)) && ( $(POPPY) sim $(2) >$(1) 2>&1; status=$$?; \
   grep -v -E '^\S+: warning: ' $(1) | tail -40; [ $$status -eq 0 ] && grep -q '^PASS ' $(1) )
+
+# Bench runs of a check, one thread each
+BENCH_SIM_OPTIONS := --threads 1 --build-threads 3
