@@ -48,6 +48,7 @@
   "bench": {
     "top": "vtu_tb",
     "files": [
+      "tb/levels/vtu.sv",
       "tb/vtu_ref_model.sv",
       "tb/vtu_tb.sv"
     ],

@@ -45,11 +45,12 @@ SCAN_ODB ?= $(lastword $(wildcard $(addprefix $(CHECKS_FLOW)/,3_place.odb 4_cts.
 
 .PHONY: checks checks-cases check-place check-place-case check-utilization check-utilization-case check-slvt \
   check-slvt-case check-cells check-cells-case check-scan check-scan-case check-reset-state \
-  check-reset-state-case check-port-clock check-port-clock-case
+  check-reset-state-case check-port-clock check-port-clock-case check-tag-page-size check-tag-page-size-case \
+  check-miss-entries-case
 
-checks: check-place check-utilization check-slvt check-cells check-scan check-reset-state
+checks: check-place check-utilization check-slvt check-cells check-scan check-reset-state check-tag-page-size
 checks-cases: check-place-case check-utilization-case check-slvt-case check-cells-case check-scan-case \
-  check-reset-state-case
+  check-reset-state-case check-tag-page-size-case
 
 # Show that a check fails on its bad input
 # $(call expect_failure,NAME,COMMAND): the check must end with its own FAIL line, so that a crash or a missing
@@ -151,3 +152,28 @@ check-port-clock-case:
 	$(call expect_failure,check-port-clock-case,$(call layout_check,$(CHECKS_ROOT)/checks/port_clock_skew.tcl,\
 	  $(CHECKS_BUILD)/port_clock_case/skew.log,LIB_FILES='$(CHECK_LIBERTY)' \
 	  ODB=$(CHECKS_BUILD)/port_clock_case/late.odb SDC=$(CHECKS_FLOW)/4_cts.sdc SET_RC_TCL=$(CHECK_SET_RC)))
+
+# Bench files and runs of the level
+CHECK_BENCH_FILES = $(addprefix $(CHECKS_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(CHECK_DESIGN)'))['bench']['files']))"))
+CHECK_BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(run.split('=')[1] for run in json.load(open('$(CHECK_DESIGN)'))['bench']['plusargs']))")
+CHECK_BENCH_SOURCES = $(CHECK_RTL) $(CHECK_MACRO_MODELS) -v $(ASAP7)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  $(CHECKS_ROOT)/tb/vtu_tag_check.sv
+
+# Cached page sizes against the segment table, in every bench run
+# The bench itself may not reach inside the design, so a checker bound into it compares every valid way's page
+# size with its segment's in every cycle.
+check-tag-page-size: $(if $(filter-out vtu,$(LEVEL)),derivative-rtl)
+	@for run in $(CHECK_BENCH_RUNS); do \
+	  echo "check-tag-page-size: run $$run"; \
+	  $(call simulate,$(CHECKS_BUILD)/tag_page_size/$$run.log,$(CHECK_BENCH_SOURCES) $(CHECK_BENCH_FILES) \
+	    --top vtu_tb $(BENCH_SIM_OPTIONS) +test=$$run +period_ns=0.941 --seed 1) || exit 1; \
+	done
+
+check-tag-page-size-case: $(if $(filter-out vtu,$(LEVEL)),derivative-rtl)
+	$(call expect_failure,check-tag-page-size-case,$(call simulate,$(CHECKS_BUILD)/tag_page_size_case/sim.log,\
+	  $(CHECK_BENCH_SOURCES) $(CASES)/tag_page_size_bad/stuck_page_size.sv $(CHECK_BENCH_FILES) \
+	  --top vtu_tb $(BENCH_SIM_OPTIONS) +test=workload +period_ns=0.941 --seed 1))
+
+# Derivative's bench on the 8-entry RTL
+check-miss-entries-case:
+	cd $(CHECKS_ROOT) && tests/cases/miss_entries_bad/run.sh $(CHECKS_BUILD)/cases/miss_entries

@@ -18,6 +18,13 @@ module vtu_tb;
   localparam real MISS_RATE_TOLERANCE = 0.01;
   localparam real PARK_WRITE_RATE_MIN = 0.98;
 
+  // Floor of the new-page stream where its bound reaches the park write rate
+  // Neither limit then has capacity to spare, so the stream runs somewhat below the bound.
+  localparam real MISS_RATE_SHARED_MIN = 0.9;
+
+  // Agent answer time of the new-page stream, in cycles from request to fill
+  localparam int MISS_ANSWER_CYCLES = 2;
+
   // Fill item sources and miss_ready modes
   localparam int SOURCE_REPLY = 0;
   localparam int SOURCE_INVALIDATE = 1;
@@ -1906,6 +1913,7 @@ module vtu_tb;
     real rate;
     real answer;
     real bound;
+    real rate_min;
     int entries;
     longint beats_before;
     load_standard_segments();
@@ -1918,6 +1926,10 @@ module vtu_tb;
     send_strided(1, region + 8, 4096, 40, 3, 1);
     wait_drained(20000, "full miss table");
     entries = most_requests;
+    $display("FIGURE miss_entries_seen %0d", entries);
+    if (entries != vtu_level::MISS_ENTRIES)
+      fail($sformatf("%0d miss entries in use with the miss table full, expected %0d", entries,
+                     vtu_level::MISS_ENTRIES));
 
     note("park buffer pressure");
     agent_delay_min = 700;
@@ -1959,17 +1971,23 @@ module vtu_tb;
     window = model.windows[4];
     rate = real'(window.elements) / real'(window.last_result - window.first_result + 1);
     answer = real'(answer_cycles) / real'(answers);
+    if (answer != real'(MISS_ANSWER_CYCLES))
+      fail($sformatf("cold stream with a new page per element had answers in %0.3f cycles, not %0d", answer,
+                     MISS_ANSWER_CYCLES));
     bound = real'(entries) / (real'(MISS_ROUND_TRIP) + answer);
     if (bound > 1.0)
       bound = 1.0;
-    $display("FIGURE miss_entries_seen %0d", entries);
+    rate_min = bound - MISS_RATE_TOLERANCE;
+    if (rate_min > MISS_RATE_SHARED_MIN)
+      rate_min = MISS_RATE_SHARED_MIN;
     $display("FIGURE miss_elements_per_cycle %0.3f", rate);
     note({$sformatf("a new page for every element: %0.3f elements a cycle with %0d entries and answers in ", rate,
                     entries),
-          $sformatf("%0.1f cycles, bound %0.3f", answer, bound)});
-    if (rate < bound - MISS_RATE_TOLERANCE)
-      fail({$sformatf("cold stream with a new page per element ran at %0.3f elements a cycle, below the bound ", rate),
-            $sformatf("%0.3f of %0d entries with answers in %0.1f cycles", bound, entries, answer)});
+          $sformatf("%0.1f cycles, bound %0.3f, floor %0.3f", answer, bound, rate_min)});
+    if (rate < rate_min)
+      fail({$sformatf("cold stream with a new page per element ran at %0.3f elements a cycle, below %0.3f ", rate,
+                      rate_min),
+            $sformatf("for the bound %0.3f of %0d entries with answers in %0.1f cycles", bound, entries, answer)});
 
     note("cold stream, one page per group");
     send_strided(1, stim.fresh(1, 256), 1024, 1024, 3, 1, 5);

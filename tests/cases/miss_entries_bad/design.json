@@ -1,0 +1,84 @@
+{
+  "top": "vtu",
+  "files": [
+    "rtl/vtu_pkg.sv",
+    "rtl/vtu_clock_gate.sv",
+    "rtl/vtu_sync.sv",
+    "rtl/vtu_reset_sync.sv",
+    "rtl/vtu_sram_sp_64x256.sv",
+    "rtl/vtu_sram_sp_128x64.sv",
+    "rtl/vtu_sram_2c_128x64.sv",
+    "rtl/vtu_req_in.sv",
+    "rtl/vtu_seg_table.sv",
+    "rtl/vtu_addr_gen.sv",
+    "rtl/vtu_lookup_xbar.sv",
+    "rtl/vtu_tc_bank.sv",
+    "rtl/vtu_miss_table.sv",
+    "rtl/vtu_park.sv",
+    "rtl/vtu_result.sv",
+    "rtl/vtu_apb.sv",
+    "rtl/vtu_ctrl.sv",
+    "rtl/vtu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "vtu_tb",
+    "files": [
+      "tb/levels/vtu_miss16.sv",
+      "tb/vtu_ref_model.sv",
+      "tb/vtu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=full"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/vtu_ref_model.sv",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_128x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/vtu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hit_elements_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
