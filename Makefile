@@ -15,21 +15,27 @@ THREADS ?= 8
 -include eco/eco.mk
 -include flow/sram_clock.mk
 -include handoff/views.mk
+-include patches/patches.mk
 
-.PHONY: help test bench early signoff
+.PHONY: help test test-vtu test-vtu_miss16 bench early signoff
 
 help:
-	@echo "make test      checks that CI runs (lock, design, bench, flow to placement, equivalence, early sign-off, kit update)"
+	@echo "make test      checks that CI runs on both levels (lock, design, bench, flow to placement, equivalence,"
+	@echo "               early sign-off, kit update, the derivative's patch)"
 	@echo "make bench     the testbench runs through the sign-off command"
 	@echo "make model     the protocol models"
-	@echo "make views     hand-off views of the ECO'd block into build/views; make check-views reads them back"
+	@echo "make final     a level to GDS; LEVEL=vtu (release 1.0, the default) or LEVEL=vtu_miss16"
+	@echo "make views     hand-off views of a level; make check-views reads them back"
 	@echo "make eco-all   the kit-update ECO of build/flow into build/eco, with timing before and after"
-	@echo "make signoff   both levels from a clean checkout to GDS, both sign-offs, the own checks and the views"
+	@echo "make signoff   every level from a clean checkout to GDS, the sign-offs, the own checks and the views"
 
-# Both levels to GDS, both sign-offs, the own checks and the hand-off views
-# The frozen design is built and signed off first, then the kit-update ECO on its database. Every part runs even
-# when one fails, so that one run reports every miss. SIGNOFF_ARGS=--release applies the release bars.
+# Every level to GDS, the sign-offs, the own checks and the hand-off views
+# The frozen design is built and signed off first, then the kit-update ECO on its database, then the 16-entry
+# derivative on the updated kit. Every part runs even when one fails, so that one run reports every miss.
+# SIGNOFF_ARGS=--release applies the release bars.
 ECO_CHECK_LAYOUT = CHECK_LAYOUT=$(BUILD)/eco/6_final.def SCAN_ODB=$(abspath $(BUILD)/eco/6_final.odb)
+MISS16 = LEVEL=vtu_miss16
+MISS16_FINAL = ECO_FINAL_DEF=$(abspath $(BUILD)/vtu_miss16/flow/6_final.def)
 signoff:
 	$(MAKE) final layout-picture NUM_CORES=$(THREADS)
 	status=0; \
@@ -39,21 +45,42 @@ signoff:
 	signoff run signoff/vtu_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/vtu_eco || status=1; \
 	$(MAKE) -k check-banned check-eco-share check-slvt check-scan $(ECO_CHECK_LAYOUT) || status=1; \
 	$(MAKE) views check-views || status=1; \
+	$(MAKE) final layout-picture $(MISS16) NUM_CORES=$(THREADS) || status=1; \
+	signoff run signoff/vtu_miss16.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/vtu_miss16 || status=1; \
+	$(MAKE) -k checks check-port-clock check-banned $(MISS16) $(MISS16_FINAL) || status=1; \
+	$(MAKE) views check-views $(MISS16) || status=1; \
 	exit $$status
 
 # Run the testbench through the sign-off command
 bench:
 	signoff run signoff/vtu.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
-# Checks that CI runs on every landing, in order, stopping at the first failure
+# Checks that CI runs on every landing
+# The two levels run side by side, each in order and stopping at its first failure. What both share, the
+# derived kit files, the derivative's RTL copy and the cell models, is made first.
 test:
+	$(MAKE) kit-update derivative-rtl $(CELL_MODELS)/done
+	$(MAKE) -j2 --output-sync=recurse test-vtu test-vtu_miss16
+
+test-vtu:
 	signoff run signoff/vtu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j 6
 	$(MAKE) place
 	$(MAKE) check-place
 	$(MAKE) equiv
 	signoff run signoff/vtu.toml --early $(BUILD)/flow/3_place.def --out $(BUILD)/signoff/early
 	$(MAKE) check-floorplan check-floorplan-case
-	$(MAKE) check-reset-state check-reset-state-case
+	$(MAKE) check-reset-state check-reset-state-case check-tag-page-size check-tag-page-size-case
 	$(MAKE) check-utilization check-slvt check-cells check-scan
 	$(MAKE) check-place-case check-utilization-case check-slvt-case check-cells-case check-scan-case
 	$(MAKE) check-kit-update check-kit-update-case check-banned-case check-eco-share-case
+
+test-vtu_miss16:
+	signoff run signoff/vtu_miss16.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_miss16 -j 6
+	$(MAKE) check-miss-entries-case
+	$(MAKE) equiv-patch equiv-patch-case
+	$(MAKE) place $(MISS16) NUM_CORES=4
+	$(MAKE) check-place $(MISS16)
+	$(MAKE) equiv $(MISS16)
+	signoff run signoff/vtu_miss16.toml --early $(BUILD)/vtu_miss16/flow/3_place.def --out $(BUILD)/signoff/early_miss16
+	$(MAKE) check-floorplan check-reset-state check-tag-page-size check-utilization check-slvt check-cells check-scan \
+	  $(MISS16)

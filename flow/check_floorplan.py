@@ -2,6 +2,7 @@
 """Floorplan and scan check"""
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -57,10 +58,19 @@ def bus_index(name):
 
 
 # Read settings
+# A level's settings file that includes the settings of vtu from its own folder is read with them.
 def read_settings(path):
     settings = {}
     with open(path) as handle:
         for line in handle:
+            included = re.match(r"^\s*include\s+.*?([\w.]+\.mk)\s*$", line)
+            if included:
+                settings.update(read_settings(os.path.join(os.path.dirname(path), included.group(1))))
+                continue
+            dropped = re.match(r"^\s*undefine\s+(\w+)", line)
+            if dropped:
+                settings.pop(dropped.group(1), None)
+                continue
             found = re.match(r"^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
             if found:
                 settings[found.group(1)] = found.group(2)

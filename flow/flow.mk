@@ -5,20 +5,34 @@ ifeq ($(origin synthesize),undefined)
 include $(VTU_ROOT)/tools/tools.mk
 endif
 
+# Level
+# vtu is release 1.0 and builds in build/flow. A derivative builds in a folder of its own from its patched copy
+# of the RTL, with its own settings file that includes those of vtu.
+LEVEL ?= vtu
+ifeq ($(LEVEL),vtu)
 FLOW_BUILD := $(VTU_ROOT)/build/flow
+FLOW_CONFIG := $(VTU_ROOT)/flow/config.mk
+RTL_DIR ?= $(VTU_ROOT)/rtl
+MISS_ENTRIES ?= 8
+SYNTH_KIT_FILES :=
+else
+FLOW_BUILD := $(VTU_ROOT)/build/$(LEVEL)/flow
+FLOW_CONFIG := $(VTU_ROOT)/flow/$(LEVEL).mk
+RTL_DIR := $(VTU_ROOT)/build/$(LEVEL)/rtl
+override MISS_ENTRIES := $(shell sed -n 's/^export MISS_ENTRIES = //p' $(FLOW_CONFIG))
+SYNTH_KIT_FILES := $(addprefix $(VTU_ROOT)/build/eco/kit/,banned_cells.txt setRC.tcl)
+endif
 STAMPS := $(FLOW_BUILD)/stamps
 RESULTS := $(FLOW_BUILD)/orfs/results/asap7/vtu/base
 REPORTS := $(FLOW_BUILD)/orfs/reports/asap7/vtu/base
-RTL_DIR ?= $(VTU_ROOT)/rtl
-MISS_ENTRIES ?= 8
 FUNC_SDC := $(VTU_ROOT)/constraints/vtu_func.sdc
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/vtu*.sv))
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(VTU_ROOT)/flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
   VTU_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: synth floorplan place cts route eco final picture layout-picture signoff-run check-floorplan \
+.PHONY: synth floorplan place trial-report cts route eco final picture layout-picture signoff-run check-floorplan \
   check-floorplan-case FORCE
 synth: $(FLOW_BUILD)/1_synth.def
 floorplan: $(FLOW_BUILD)/2_floorplan.def
@@ -28,7 +42,8 @@ route: $(FLOW_BUILD)/5_route.def
 eco: $(FLOW_BUILD)/5_eco.def
 final: $(FLOW_BUILD)/6_final.gds
 picture: $(FLOW_BUILD)/placement.png
-layout-picture: $(VTU_ROOT)/doc/images/layout.png
+LAYOUT_PICTURE := $(VTU_ROOT)/doc/images/$(if $(filter vtu,$(LEVEL)),layout.png,layout_$(LEVEL:vtu_%=%).png)
+layout-picture: $(LAYOUT_PICTURE)
 
 # Write a stage's database and DEF
 # $(call save_stage,STAGE)
@@ -39,15 +54,26 @@ define save_stage
 endef
 
 # Synthesis
-$(STAMPS)/netlist.sum: FORCE
-	$(call content_stamp,$@,$(RTL_FILES) $(VTU_ROOT)/tools/synth.tcl $(FUNC_SDC),MISS_ENTRIES=$(MISS_ENTRIES) $(TOOL_VERSIONS))
+# Platform of the updated kit
+# A derivative's flow runs on links to the kit's platform, with the derived layer RC and extraction rules in
+# place of the kit's own.
+LEVEL_PLATFORM := $(FLOW_BUILD)/../platform
+$(LEVEL_PLATFORM)/setRC.tcl: $(VTU_ROOT)/build/eco/kit/kit_update.txt
+	rm -rf $(LEVEL_PLATFORM)
+	cp -rs $(FLOW_HOME)/platforms/asap7 $(LEVEL_PLATFORM)
+	rm $(LEVEL_PLATFORM)/setRC.tcl $(LEVEL_PLATFORM)/rcx_patterns.rules
+	cp $(VTU_ROOT)/build/eco/kit/rcx_patterns.rules $(VTU_ROOT)/build/eco/kit/setRC.tcl $(LEVEL_PLATFORM)/
+
+# A derivative's RTL copy and its platform are made first.
+$(STAMPS)/netlist.sum: $(if $(SYNTH_KIT_FILES),derivative-rtl $(LEVEL_PLATFORM)/setRC.tcl) FORCE
+	$(call content_stamp,$@,$(RTL_FILES) $(VTU_ROOT)/tools/synth.tcl $(FUNC_SDC) $(SYNTH_KIT_FILES),MISS_ENTRIES=$(MISS_ENTRIES) $(TOOL_VERSIONS))
 
 $(FLOW_BUILD)/synth/vtu.v: $(STAMPS)/netlist.sum
-	$(call synthesize,$(FLOW_BUILD)/synth,$(RTL_DIR),$(FUNC_SDC))
+	$(call synthesize,$(FLOW_BUILD)/synth,$(RTL_DIR),$(FUNC_SDC),$(SYNTH_KIT_FILES))
 	cp $@ $(FLOW_BUILD)/vtu.synth.v
 
 $(STAMPS)/synth.sum: $(FLOW_BUILD)/synth/vtu.v FORCE
-	$(call content_stamp,$@,$< $(FUNC_SDC) $(VTU_ROOT)/flow/config.mk,$(TOOL_VERSIONS))
+	$(call content_stamp,$@,$< $(FUNC_SDC) $(sort $(VTU_ROOT)/flow/config.mk $(FLOW_CONFIG)),$(TOOL_VERSIONS))
 
 $(FLOW_BUILD)/1_synth.def: $(STAMPS)/synth.sum
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -71,6 +97,13 @@ $(FLOW_BUILD)/3_place.def: $(STAMPS)/place.sum
 	$(call save_stage,3_place)
 	cp $(REPORTS)/3_place_summary.rpt $(FLOW_BUILD)/3_place.rpt
 	@head -4 $(FLOW_BUILD)/3_place.rpt
+
+# Placed timing of the watched ends
+trial-report: $(FLOW_BUILD)/3_place.def
+	$(call restore_stage,3_place)
+	$(ORFS) run RUN_SCRIPT=$(VTU_ROOT)/flow/trial_report.tcl RUN_LOG_NAME_STEM=3_trial TRIAL_REPORT=$(FLOW_BUILD)/3_trial.rpt \
+	  >$(FLOW_BUILD)/3_trial.log 2>&1 || { tail -20 $(FLOW_BUILD)/3_trial.log; exit 1; }
+	@head -44 $(FLOW_BUILD)/3_trial.rpt
 
 # Put a saved stage back into the flow's results
 # $(call restore_stage,STAGE)
@@ -132,7 +165,7 @@ $(FLOW_BUILD)/6_final.gds: $(STAMPS)/final.sum
 # Layout picture
 # The drawing is cut to 32 colours, which keeps the committed picture near 130 KB, and written without time
 # stamps, so that a rebuild gives the same file.
-$(VTU_ROOT)/doc/images/layout.png: $(FLOW_BUILD)/6_final.gds $(VTU_ROOT)/flow/layout_picture.tcl
+$(LAYOUT_PICTURE): $(FLOW_BUILD)/6_final.gds $(VTU_ROOT)/flow/layout_picture.tcl
 	mkdir -p $(dir $@)
 	DEF=$(FLOW_BUILD)/6_final.def IMAGE=$(FLOW_BUILD)/layout_full.png PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD_VIEWER) -no_splash -exit $(VTU_ROOT)/flow/layout_picture.tcl \
@@ -140,8 +173,8 @@ $(VTU_ROOT)/doc/images/layout.png: $(FLOW_BUILD)/6_final.gds $(VTU_ROOT)/flow/la
 	convert $(FLOW_BUILD)/layout_full.png -strip -define png:exclude-chunks=date,time -colors 32 png8:$@
 
 # Whole sign-off of the final layout
-signoff-run: $(FLOW_BUILD)/6_final.gds $(VTU_ROOT)/doc/images/layout.png
-	cd $(VTU_ROOT) && signoff run signoff/vtu.toml -j $(SIGNOFF_JOBS) --out build/signoff/full
+signoff-run: $(FLOW_BUILD)/6_final.gds $(LAYOUT_PICTURE)
+	cd $(VTU_ROOT) && signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL)
 
 # Placement picture
 # It is a working picture and stays in the build folder.
@@ -156,7 +189,7 @@ CHECK_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_2
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeram7_128x64.lef \
   fakeregfile_128x64.lef)
 check-floorplan: $(FLOW_BUILD)/3_place.def
-	python3 $(VTU_ROOT)/flow/check_floorplan.py --config $(VTU_ROOT)/flow/config.mk \
+	python3 $(VTU_ROOT)/flow/check_floorplan.py --config $(FLOW_CONFIG) \
 	  --floorplan $(FLOW_BUILD)/2_floorplan.def --placed $< --lef $(CHECK_LEFS)
 
 # Show the check failing on a bad floorplan
