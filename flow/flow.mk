@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG)
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: synth floorplan place trial-report cts route eco final picture layout-picture signoff-run check-floorplan \
+.PHONY: synth floorplan freeze-outline place trial-report cts route eco final picture layout-picture signoff-run check-floorplan \
   check-floorplan-case FORCE
 synth: $(FLOW_BUILD)/1_synth.def
 floorplan: $(FLOW_BUILD)/2_floorplan.def
@@ -57,7 +57,7 @@ endef
 # Platform of the updated kit
 # A derivative's flow runs on links to the kit's platform, with the derived layer RC and extraction rules in
 # place of the kit's own.
-LEVEL_PLATFORM := $(FLOW_BUILD)/../platform
+LEVEL_PLATFORM := $(VTU_ROOT)/build/$(LEVEL)/platform
 $(LEVEL_PLATFORM)/setRC.tcl: $(VTU_ROOT)/build/eco/kit/kit_update.txt
 	rm -rf $(LEVEL_PLATFORM)
 	cp -rs $(FLOW_HOME)/platforms/asap7 $(LEVEL_PLATFORM)
@@ -86,6 +86,19 @@ $(STAMPS)/floorplan.sum: $(FLOW_BUILD)/1_synth.def FORCE
 $(FLOW_BUILD)/2_floorplan.def: $(STAMPS)/floorplan.sum
 	$(ORFS) do-floorplan
 	$(call save_stage,2_floorplan)
+
+# Outline at RTL freeze
+# The floorplan runs once more in a folder of its own without the pinned outline, and the outline that the
+# script works out is written into the level's settings.
+OUTLINE_BUILD := $(FLOW_BUILD)/outline
+freeze-outline: $(FLOW_BUILD)/synth/vtu.v
+	rm -rf $(OUTLINE_BUILD) && mkdir -p $(OUTLINE_BUILD)/synth
+	cp $< $(OUTLINE_BUILD)/synth/vtu.v
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) VTU_BUILD=$(OUTLINE_BUILD) \
+	  NUM_CORES=$(NUM_CORES) FREEZE_OUTLINE=1 do-yosys-canonicalize do-yosys do-1_synth do-2_1_floorplan \
+	  >$(OUTLINE_BUILD)/floorplan.log 2>&1 || { tail -20 $(OUTLINE_BUILD)/floorplan.log; exit 1; }
+	python3 $(VTU_ROOT)/flow/freeze_outline.py $(OUTLINE_BUILD)/floorplan.log --level $(LEVEL) \
+	  --out $(VTU_ROOT)/flow/$(LEVEL)_outline.mk
 
 # Global placement, scan stitch, repair and detailed placement
 $(STAMPS)/place.sum: $(FLOW_BUILD)/2_floorplan.def FORCE
