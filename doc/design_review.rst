@@ -1,14 +1,15 @@
 Design review
 =============
 
-The implementation plan was reviewed before any design work by reviewers who
-had no part in it. They worked concrete cases through it and reported faults
-R1 to R12. A second reading of the plan found R13 to R18. The plan and the
-specification were corrected for every finding. The last column names the
-flow run or testbench run (``+test=NAME``) that covers the row. The
-testbench runs named here pass in two-state simulation of the RTL, with seed 1
-and the 941 ps clock. A row says "not yet covered" until a run covers it, and
-the run meant to cover it is then named in brackets.
+The implementation plan was reviewed before any design work. The review
+worked concrete cases through it and found faults R1 to R12. A second
+reading of the plan found R13 to R18, and a review of the 16-entry
+derivative ``vtu_miss16`` found R19 to R21. The plan and the specification
+were corrected for every finding. The last column names the flow run or
+testbench run (``+test=NAME``) that covers the row. The testbench runs named
+here pass in two-state simulation of the RTL, with seed 1 and the 941 ps
+clock, at both levels. A row says "not yet covered" until a run covers it,
+and the run meant to cover it is then named in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +156,40 @@ the run meant to cover it is then named in brackets.
      - Assertion and release both pass a two-flop synchronizer without
        asynchronous clear. Reset pulses last at least three cycles.
      - run s2: the sign-off crossings check (reset scheme) and the four-state reset check
+   * - R19
+     - At 16 entries the maintenance word formed in a fill's compare cycle
+       takes the matching entry's 54-bit key through a select over every
+       entry, expected near -26 ps at SS.
+     - high
+     - The derivative's patch takes kind, segment, vpn, ppn and permissions
+       of a bypassed fill from the fill register, which equal the matched
+       entry's key, so only the 2-bit page size passes the entry select.
+       The word's clock-gate enable stays on the load signal: taken from
+       the held fill, it loads words while ``maint_valid`` is low, which
+       the equivalence proof of R20 cannot accept, and its path keeps
+       +250 ps at placement.
+     - run d1: trial placements at 16 entries on the updated kit,
+       ``maint`` from +32.9 to +70.1 ps and ``behind`` +85.1 ps, worst end
+       +61.1 ps; ``random``, ``conflicts``, ``invalidate_replay`` and
+       ``segment_write`` at 16 entries
+   * - R20
+     - The fix of R19 edits the miss table, so the 8-entry netlist and the
+       frozen database would move and the ECO's frozen check would compare
+       against a database that was never released.
+     - medium
+     - Release 1.0's RTL files stay unchanged. The derivative's build
+       copies them and applies its patches, and the patched RTL is proved
+       equal to the released RTL at 8 entries.
+     - ``make equiv-patch`` (three proofs, both ways) and
+       ``equiv-patch-case``; run s6: ``vtu`` and ``vtu_eco`` rebuild byte
+       for byte
+   * - R21
+     - The derivative's cell ceiling of 144,000 would pass a build with
+       ``MISS_ENTRIES`` = 24 by mistake.
+     - low
+     - No change to the ceiling. The bench's full run fails unless the
+       entries in use with the table full equal the level's count, which a
+       level file of the bench gives from outside the design.
+     - ``full`` at both levels; the planted fault ``eight_entries`` of the
+       derivative's sign-off and ``check-miss-entries-case`` fail the
+       bench on an 8-entry build

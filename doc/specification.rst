@@ -170,7 +170,7 @@ Other traffic runs at these rates:
   0.991 with a new page every four elements.
 * A stream with a new page for every element is limited by the round trip
   of the miss entries instead (see `Park buffer and miss entries`_). The
-  full run gave 0.500 with 8 entries.
+  full run gave 0.500 with 8 entries and 0.953 with 16.
 * A descriptor of *n* elements takes ceil(*n*/4) issue cycles, so short
   descriptors run below four elements a cycle (2.5 for descriptors of five
   elements).
@@ -1093,53 +1093,61 @@ Outline
 The die is a 2:1 rectangle. Its area is worked out from synthesis by the
 floorplan script: the area of the standard cells, with every flop counted as
 the scan flop that replaces it, plus the area of the 12 macros, divided by
-the start utilization of 52%. The core keeps about 2 um of margin on each
-side, and its width is chosen so that the die is twice as wide as it is
-tall. The outline is frozen at RTL freeze.
+the start utilization of 52%. The core keeps 2.052 um of margin at the sides
+and 2.160 um at the top and bottom, and its width is chosen so that the die
+is twice as wide as it is tall. The outline is frozen at RTL freeze and
+pinned in the level's flow settings, so that later builds keep it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 22 22 22
 
    * - Item
-     - Count
-     - Area (um\ :sup:`2`)
-     - Plan estimate (um\ :sup:`2`)
-   * - ``fakeram7_64x256``
+     - ``vtu`` (release 1.0)
+     - ``vtu_miss16``
+     - Plan estimate
+   * - ``MISS_ENTRIES``
      - 8
-     - 12,449
-     - 12,449
-   * - ``fakeram7_128x64``
-     - 2
-     - 722
-     - 722
-   * - ``fakeregfile_128x64``
-     - 2
-     - 562
-     - 562
-   * - Standard cells with scan flops (r02)
-     - 61,302
-     - about 10,900
-     - 7,400
-   * - Core at 52%
+     - 16
      -
-     - about 47,500
-     - 40,600
-   * - Core (um)
-     -
-     - 310.4 x 153.1
-     - about 285 x 143
-   * - Die (um)
-     -
-     - 314.5 x 157.4
-     -
+   * - Macros (12), um\ :sup:`2`
+     - 13,732.9
+     - 13,732.9
+     - 13,733
+   * - Standard cells with scan flops, um\ :sup:`2`
+     - 9,909.2
+     - 11,204.5
+     - 7,400 at 8 entries
+   * - Core, um
+     - 303.804 x 149.850
+     - 311.958 x 153.900
+     - about 285 x 143 at 8 entries
+   * - Die, um
+     - 307.908 x 154.170
+     - 316.062 x 158.220
+     - about 316 x 158 at 16 entries
+   * - Die area, um\ :sup:`2`
+     - 47,470
+     - 50,007
+     - about 49,900 at 16 entries
+   * - Start utilization of the pinned outline
+     - 51.9%
+     - 51.9%
+     - 52%
+   * - North band above the bank stacks, um
+     - 53.3
+     - 57.3
+     - at least 44
 
-The cell count and die are those of run r02 (``MISS_ENTRIES`` = 8, 17,316
-scan flops, start utilization 51.9%), and the cell area is worked back from
-its core. The core margins are 2.05 um at the sides and 2.16 um at the top
-and bottom. The height must leave the north band at least 44 um of rows
-above the stack of two 46.8 um macros and their 2 um halo. In r02 the north
-band is 57.5 um.
+The outline of ``vtu`` came from the floorplan script at its RTL freeze and
+is pinned as ``DIE_AREA`` and ``CORE_AREA`` in its flow settings. The
+derivative's outline came from the same script on the first synthesis of its
+patched RTL on the updated kit (cells of 11,196.8 um\ :sup:`2`, so that 52%
+gave a core of 311.958 x 153.900 um). ``make freeze-outline LEVEL=vtu_miss16``
+wrote it into the derivative's settings. The cell areas in the table are those
+of the current synthesis on each pinned outline, as the start utilization
+check reads them. The height must leave the north band at least 44 um of rows
+above the stack of two 46.8 um macros and their 2 um halo.
 
 Placement
 ~~~~~~~~~
@@ -1214,6 +1222,30 @@ from these layers:
 Each strap layer crosses the one above it, and they are joined by via stacks
 where they cross. The macro grids have a halo of 2 um.
 
+Derivative with 16 miss entries
+-------------------------------
+
+``vtu_miss16`` is ``vtu`` with ``MISS_ENTRIES`` = 16. Ports, pin order,
+clocks, modes, constraints, the 12 SRAMs, the floorplan's arrangement and
+every target are those of ``vtu``. It is built on the updated kit from
+synthesis on, so no banned cell is used and the flow's layer RC and the
+extraction of every corner carry 10% more capacitance on M1 to M7. Its outline
+is given under `Outline`_.
+
+Release 1.0's RTL files are unchanged. The derivative's build copies them and
+applies two patches, which are proved equal to the released RTL at 8
+entries. The first changes the maintenance word of a fill that bypasses the
+maintenance queue. The word takes kind, segment, vpn, ppn and permissions
+from the fill register, which equal the key of the entry that the fill
+matched, so that only the 2-bit page size passes the select over the entries
+after the compare. At 16 entries the word's worst end was -84.1 ps in
+synthesis without the patch and -22.8 ps with it, and +70.1 ps at placement
+(run d1). The word's clock-gate enable stays on the load signal. Taken from
+the held fill, it would load words while ``maint_valid`` is low, which the
+crossbar ignores but the equivalence proof cannot accept, and the enable's
+path keeps +250 ps at placement. The second patch sets the default of
+``MISS_ENTRIES`` to 16.
+
 Sizes and margins
 -----------------
 
@@ -1243,9 +1275,11 @@ them back, so the park buffer never overflows.
 The miss table has ``MISS_ENTRIES`` entries, which the plan allows from 8 to
 24 and sets after the first synthesis to bring the design nearest to 50,000
 placed cells. Run r01 placed 77,453 cells with 16 entries and run r02 68,306
-with 8, so the count is 8. It is also the hit-under-miss depth, the number
-of distinct pages that can be outstanding at the agent at once. The
-``entry`` field of a miss request has 5 bits, enough for 24 entries.
+with 8, so the count of ``vtu`` is 8. The derivative ``vtu_miss16`` has 16
+entries, the table that the requirements name (see `Derivative with 16 miss
+entries`_). The count is also the hit-under-miss depth, the number of
+distinct pages that can be outstanding at the agent at once. The ``entry``
+field of a miss request has 5 bits, enough for 24 entries.
 
 In a stream with a new page for every element, every entry is in use, and
 each new page waits on the unassigned list for the next entry that frees. An
@@ -1283,9 +1317,14 @@ Such a stream therefore runs at ``MISS_ENTRIES`` / (14 + *a*) elements a
 cycle, and never faster than the park write rate of one element a cycle. The
 testbench's agent presents each fill in the cycle after it takes the request,
 so *a* is 2, and with 8 entries the bound is 8 / 16 = 0.500 element a cycle.
-The full run requires at least the bound less 0.01. With more entries the
-stream stays somewhat below the bound, because a freed entry can wait in the
-allocation pool for the second probe of an unassigned element.
+With 16 entries the bound is 16 / 16, the park write rate. The full run
+requires answers in exactly two cycles, counts the entries in use with the
+table full against the level's count, and requires at least the smaller of
+the bound less 0.01 and 0.9. With 16 entries the stream stays somewhat below
+the bound, at 0.953, because a freed entry can wait in the allocation pool
+for the second probe of an unassigned element (2 to 3 entries are free there
+throughout the stream), and the replay selector finds no entry ready for one
+cycle in about 30.
 
 A stream that misses on fewer pages merges into the entries and runs at the
 park write rate of one element a cycle. The full run requires at least 0.98.

@@ -24,3 +24,8 @@ e1,r18 with the kit-update ECO,8,gds,57171,62822,51.9,54,16.8,0.0,9.1,0.1,0,4747
 s4,eadb64f whole sign-off of e1,8,signoff,57171,62822,51.9,54,16.9,0.0,8.9,0.1,0,47470,e1.rst
 s5,0364f29 clean-checkout release run: frozen design,8,signoff,57171,62822,51.9,54,22.5,0.0,7.9,0.1,0,47470,s5.rst
 s5,0364f29 clean-checkout release run: ECO,8,signoff,57171,62822,51.9,54,16.9,0.0,8.9,0.1,0,47470,s5.rst
+d1a,released RTL at 16 entries on the updated kit,16,place,67425,73233,51.9,53,32.9,0.0,-14.6,,,50033,d1.rst
+d1a,released RTL at 16 entries on the updated kit,16,gds,67425,73233,51.9,54,25.3,0.0,9.2,,,50033,d1.rst
+d1b,derivative's patched RTL on the updated kit,16,place,67287,73362,51.9,53,61.1,0.0,-14.4,,,50007,d1.rst
+d1b,derivative's patched RTL on the updated kit,16,gds,67287,73362,51.9,54,21.2,0.0,9.3,,,50007,d1.rst
+d2,d1b whole sign-off of vtu_miss16,16,signoff,67287,73362,51.9,54,30.4,0.0,10.3,,0,50007,d2.rst
