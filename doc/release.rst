@@ -1,5 +1,56 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 adds the derivative ``vtu_miss16``, which has 16 miss entries in
+place of 8 and is built on the updated kit from synthesis on, and carries the
+corrections that followed the review of release 1.0. Release 1.0's RTL,
+scripts and databases are unchanged: ``make signoff`` rebuilds ``vtu`` and
+``vtu_eco`` byte for byte, and then builds and signs off ``vtu_miss16`` under
+its own configuration. The commit of the release is named in the
+repository's README.
+
+The derivative doubles the hit-under-miss depth. A stream with a new page on
+every element runs at 0.953 elements a cycle with a two-cycle answer, against
+0.5 with 8 entries. Hits, latency, ports, pin order, clocks, modes and
+constraints are those of ``vtu``. Its die is 316.062 x 158.220 um.
+
+``make views LEVEL=vtu_miss16`` writes its views into
+``build/vtu_miss16/views``: the files of the table below without
+``frozen/``, for the derivative's own database.
+
+Corrections to release 1.0:
+
+* The timing models now follow the input edge. Their setup and hold tables
+  are corrected to flat timing over edges from 0 to 320 ps, and the check
+  compares 22,592 values a corner over the tables' edges and the outputs'
+  loads, within 1.6 ps against the stated 5 ps. No extra margin is needed at
+  the top.
+* The banned cells are derived by function from the Liberty files: 105 cells,
+  35 in each threshold, ``A2O1A1O1Ixp25`` among them. The ECO's netlist
+  still holds none.
+* The specification's outline table gives the frozen outline of ``vtu`` and
+  that of the derivative.
+* The invariant behind the surviving mutant, that every valid way's page size
+  equals its segment's, is checked in every bench run at both sizes
+  (``make check-tag-page-size``). The mutant still survives (see below).
+
+Known limitations of the derivative:
+
+* The maintenance word's clock-gate enable stays on the load signal rather
+  than on the held fill, since the equivalence proof of the patch cannot
+  accept a word that loads while it is not valid. Its path keeps +250 ps at
+  placement.
+* The new-page stream stays below its bound of one element a cycle, at
+  0.953, because freed entries wait in the allocation pool for the second
+  probe of an unassigned element.
+* The limitations of release 1.0 below hold for the derivative too, except
+  the timing models' edge dependence, which is corrected.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the vector translation unit after the kit update, taken as an
 ECO on the frozen, signed-off layout. The frozen design is built by
@@ -9,7 +60,7 @@ signed off under their own configurations, ``vtu`` and ``vtu_eco``, and
 of the release is named in the repository's README.
 
 Views
------
+~~~~~
 
 ``make views`` writes the hand-off views of the ECO'd block into
 ``build/views``. None of them is committed. :doc:`integration` describes how
@@ -39,7 +90,7 @@ each was made.
        ``vtu.def``, ``vtu.v`` and ``vtu.gds``
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 * Two core resets before the agent answers the first reset notice are not
   told apart. The chip's reset sequencing must leave at least one answer
@@ -56,7 +107,7 @@ Known limitations
   by up to 3.3 ps.
 * The timing models follow slow input edges too weakly: at 80 to 160 ps
   edges, setup on some APB and ``fill_data`` inputs reads up to 6 ps
-  optimistic. Keep that margin at the top.
+  optimistic. Keep that margin at the top. Release 1.1 corrects this.
 * One mutant of the bench survives: bank 1's stored page size with its low
   bit stuck at 0. No legal input sequence reaches a lookup under a page size
   other than the one its entry was filled with, so no test can see it, but
