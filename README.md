@@ -97,6 +97,10 @@ You need the installed `signoff` command (the project's sign-off), OpenROAD-flow
 platform, ImageMagick's `convert` for the layout picture, and the tools listed in `tools/README.rst`, which
 also says which tool runs each step.
 
+`make test` is the test command, and `.ci/run` installs what it needs and calls it. Both levels run side by side,
+each through its flow to placement, so CI stays within about 20 minutes: on commit bc2568a it took 16 minutes
+with a whole sign-off running beside it.
+
 | Command | What it does |
 |---|---|
 | `make test` | What CI runs, for `vtu` and `vtu_miss16` side by side: the sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, equivalence of the placed netlist, the early sign-off and the own checks; the kit-update derivation with its checks, and the proof of the derivative's patch |
