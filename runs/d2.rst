@@ -37,3 +37,7 @@ within 1.55 ps at SS and 0.77 ps at FF over 22,592 values a corner.
 
 The worst setup path is the offset adder into ``u_req_in.offset``, as in ``vtu``, and the maintenance word
 follows within 2 ps in the flow's own timing.
+
+d3 ran the whole sign-off again with ``--record`` at commit bc2568a, on the layout rebuilt with the frozen
+outline, in 46 minutes beside CI. It ended with SIGNOFF PASS vtu_miss16 (29 checks, the planted fault among
+them), the same figures as d2, and wrote the level's rows into ``runs/signoff.csv``.

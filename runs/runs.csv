@@ -29,3 +29,4 @@ d1a,released RTL at 16 entries on the updated kit,16,gds,67425,73233,51.9,54,25.
 d1b,derivative's patched RTL on the updated kit,16,place,67287,73362,51.9,53,61.1,0.0,-14.4,,,50007,d1.rst
 d1b,derivative's patched RTL on the updated kit,16,gds,67287,73362,51.9,54,21.2,0.0,9.3,,,50007,d1.rst
 d2,d1b whole sign-off of vtu_miss16,16,signoff,67287,73362,51.9,54,30.4,0.0,10.3,,0,50007,d2.rst
+d3,bc2568a whole sign-off of vtu_miss16 with --record,16,signoff,67287,73362,51.9,54,30.4,0.0,10.3,,0,50007,d2.rst

@@ -46,3 +46,26 @@ vtu_eco,setup_slack_ns,0.01686
 vtu_eco,synth_cells,57171
 vtu_eco,timed_endpoints,66036
 vtu_eco,wire_length_um,751254
+vtu_miss16,bench_cycles,9430
+vtu_miss16,bench_hit_elements_per_cycle,4
+vtu_miss16,bench_hit_latency_max_cycles,8
+vtu_miss16,bench_indexed_elements_per_cycle,3.779
+vtu_miss16,bench_miss_elements_per_cycle,0.953
+vtu_miss16,bench_miss_entries_seen,16
+vtu_miss16,bench_park_write_elements_per_cycle,1
+vtu_miss16,bench_steady_end_ns,5107
+vtu_miss16,bench_steady_start_ns,3703
+vtu_miss16,cell_area_um2,12096.5
+vtu_miss16,core_area_um2,48010.3
+vtu_miss16,die_area_um2,50007.3
+vtu_miss16,excepted_endpoints,1132
+vtu_miss16,exceptions,20
+vtu_miss16,hit_elements_per_ns,4.2508
+vtu_miss16,hold_slack_ns,0.010281
+vtu_miss16,max_delays_ns,10.941
+vtu_miss16,period_ns,0.941
+vtu_miss16,power_mw,111.45
+vtu_miss16,setup_slack_ns,0.030352
+vtu_miss16,synth_cells,67275
+vtu_miss16,timed_endpoints,70606
+vtu_miss16,wire_length_um,836048
