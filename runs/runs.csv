@@ -30,3 +30,6 @@ d1b,derivative's patched RTL on the updated kit,16,place,67287,73362,51.9,53,61.
 d1b,derivative's patched RTL on the updated kit,16,gds,67287,73362,51.9,54,21.2,0.0,9.3,,,50007,d1.rst
 d2,d1b whole sign-off of vtu_miss16,16,signoff,67287,73362,51.9,54,30.4,0.0,10.3,,0,50007,d2.rst
 d3,bc2568a whole sign-off of vtu_miss16 with --record,16,signoff,67287,73362,51.9,54,30.4,0.0,10.3,,0,50007,d2.rst
+s6,18fbc72 clean-checkout release 1.1 run: frozen design,8,signoff,57171,62822,51.9,54,22.5,0.0,7.9,0.1,0,47470,s6.rst
+s6,18fbc72 clean-checkout release 1.1 run: ECO,8,signoff,57171,62822,51.9,54,16.9,0.0,8.9,0.1,0,47470,s6.rst
+s6,18fbc72 clean-checkout release 1.1 run: vtu_miss16,16,signoff,67287,73362,51.9,54,30.4,0.0,10.3,,0,50007,s6.rst

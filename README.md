@@ -18,46 +18,46 @@ derivative keeps the arrangement on a die of 316.062 x 158.220 um
 
 ## Status
 
-Release 1.1 is tagged `release-1.1`; its commit and the run that signed it off from a clean checkout are given
-here once that run has passed. Until then release 1.0 stands: commit 0364f29 (tag `release-1.0`), which run s5
-rebuilt from an empty folder and signed off with the release bars.
+Release 1.1 is commit 18fbc72 (tag `release-1.1`). Run s6 cloned it into an empty folder, with `build/` linked
+to an empty folder, and ran `make signoff SIGNOFF_ARGS=--release`, which rebuilt the three levels and signed
+each off with the release bars:
 
 | Level | Sign-off | Run |
 |---|---|---|
-| Frozen design (`signoff/vtu.toml`) | SIGNOFF PASS, release | s5, commit 0364f29 (first in s3, 5cdef57) |
-| Kit-update ECO (`signoff/vtu_eco.toml`) | SIGNOFF PASS, release | s5, commit 0364f29 (first in s4, eadb64f) |
-| 16-entry derivative (`signoff/vtu_miss16.toml`) | every check passed but `record`, whose rows were missing | d2, layout of commit 5032b48 |
+| Frozen design (`signoff/vtu.toml`) | SIGNOFF PASS, release, 29 checks | s6, commit 18fbc72 (first in s3, 5cdef57) |
+| Kit-update ECO (`signoff/vtu_eco.toml`) | SIGNOFF PASS, release, 30 checks | s6, commit 18fbc72 (first in s4, eadb64f) |
+| 16-entry derivative (`signoff/vtu_miss16.toml`) | SIGNOFF PASS, release, 30 checks | s6, commit 18fbc72 (first in d3, bc2568a) |
 
-Release 1.0's RTL files are unchanged since a879051. The derivative's build copies them into
-`build/vtu_miss16/rtl` and applies the patches in `patches/vtu_miss16`, which `make equiv-patch` proves equal
-to the released RTL at 8 entries. After the changes for 1.1, `make final` and `make eco-all` rebuilt the frozen
-and ECO'd DEF and netlists byte for byte. Timing through the SRAMs and the macros' power rest on typical-only
-views, so those figures are estimates. The runs are described in `runs/` (`runs.csv`, one record for each run
-that decided something).
+Every own check of each level and the views' readback passed in s6, and the frozen and ECO'd DEF and netlists
+were byte for byte those of release 1.0 (run s5, commit 0364f29, tag `release-1.0`). Release 1.0's RTL files
+are unchanged since a879051. The derivative's build copies them into `build/vtu_miss16/rtl` and applies the
+patches in `patches/vtu_miss16`, which `make equiv-patch` proves equal to the released RTL at 8 entries.
+Timing through the SRAMs and the macros' power rest on typical-only views, so those figures are estimates. The
+runs are described in `runs/` (`runs.csv`, one record for each run that decided something).
 
 ## Targets and results
 
-| Target (the specification's) | Frozen design | ECO | vtu_miss16 | Run (s5 is commit 0364f29; d2 the layout of 5032b48) |
+| Target (the specification's) | Frozen design | ECO | vtu_miss16 | Run (s6 is commit 18fbc72) |
 |---|---|---|---|---|
-| Clock 941 ps, setup at SS with 5% OCV and 28 ps uncertainty | +22.5 ps (estimate) | +16.9 ps (estimate) | +30.4 ps (estimate) | s5, d2 |
-| Hold at SS and FF, 8 ps uncertainty | +7.9 ps at FF, shift mode (estimate) | +8.9 ps at FF, shift mode (estimate) | +10.3 ps at FF (estimate) | s5, d2 |
-| Four elements a cycle on hits, 4.25 G/s | 4.00 elements a cycle, 4.25 G/s | the same | the same | s5, d2, bench `workload` |
-| Hit latency at most 10 cycles | 8 cycles | the same | 8 cycles | s5, d2, bench `workload` |
-| New page on every element at a = 2: bound `MISS_ENTRIES` / (14 + 2); at least 0.9 at 16 entries | 0.500 elements a cycle | the same | 0.953 | s5, d2, bench `full` |
-| Park writes one element a cycle | 0.991 | the same | 1.000 | s5, d2, bench `full` |
-| Static IR drop at most 3% per rail | 2.63% at 110.1 mW (estimate) | 2.63% at 110.2 mW (estimate) | 1.45% at 111.4 mW (estimate) | s5, d2 |
-| SLVT at most 25% of cells | 3.1% | 3.1% | 5.8% | s5, d2, own check |
-| Starting utilization 52% | 51.9% | outline unchanged | 51.9% | s5, d2, own check |
-| Placed cells: plan 63,000 (first estimate 50,000), ceiling 100,000; derivative plan 72,000, ceiling 144,000 | 62,822 before the tree, 66,504 after routing | 66,520 | 73,362 before the tree, 77,435 after routing | s5, d2, own check |
-| Port registers within 30 ps of their mean arrival | 24.6 ps, insertion delay 297 ps | | 17.8 ps, insertion delay 319 ps | s5, d2, own check |
-| No banned cell on the updated kit | 16 `AOI221x1` (before the kit update) | 0 | 0 | s5, d2, own check |
-| Under 15% of instances added or changed | | 0.05% (own check), 0.048% (goal) | | s5 |
-| Outline, macros and pins unchanged | | unchanged, no frozen cell moved | | s5, `frozen` |
-| DRC, LVS, routing | no marker beyond a stock block's, LVS clean, 0 router markers | the same | the same | s5, d2 |
-| Lines and branches covered 90% | 100% lines, 99.7% branches | the same | 100%, 99.7% | s5, d2 |
-| Mutants: 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | the same | 29 of 30, 20 of 20 | s5, d2 |
-| Scan shift through all 16 chains | 14,987 flops shifted through | the same | 16,121 flops | s5, d2, own check |
-| Hand-off views read back, models within 5 ps of flat timing | | 3.97 ps at one edge (s5) | 1.55 ps over edges and loads | s5, d2, own check |
+| Clock 941 ps, setup at SS with 5% OCV and 28 ps uncertainty | +22.5 ps (estimate) | +16.9 ps (estimate) | +30.4 ps (estimate) | s6 |
+| Hold at SS and FF, 8 ps uncertainty | +7.9 ps at FF, shift mode (estimate) | +8.9 ps at FF, shift mode (estimate) | +10.3 ps at FF (estimate) | s6 |
+| Four elements a cycle on hits, 4.25 G/s | 4.00 elements a cycle, 4.25 G/s | the same | the same | s6, bench `workload` |
+| Hit latency at most 10 cycles | 8 cycles | the same | 8 cycles | s6, bench `workload` |
+| New page on every element at a = 2: bound `MISS_ENTRIES` / (14 + 2); at least 0.9 at 16 entries | 0.500 elements a cycle | the same | 0.953 | s6, bench `full` |
+| Park writes one element a cycle | 0.991 | the same | 1.000 | s6, bench `full` |
+| Static IR drop at most 3% per rail | 2.63% at 110.1 mW (estimate) | 2.63% at 110.2 mW (estimate) | 1.45% at 111.4 mW (estimate) | s6 |
+| SLVT at most 25% of cells | 3.1% | 3.1% | 5.8% | s6, own check |
+| Starting utilization 52% | 51.9% | outline unchanged | 51.9% | s6, own check |
+| Placed cells: plan 63,000 (first estimate 50,000), ceiling 100,000; derivative plan 72,000, ceiling 144,000 | 62,822 before the tree, 66,504 after routing | 66,520 | 73,362 before the tree, 77,435 after routing | s6, own check |
+| Port registers within 30 ps of their mean arrival | 24.6 ps, insertion delay 297 ps | | 17.8 ps, insertion delay 319 ps | s6, own check |
+| No banned cell on the updated kit | 16 `AOI221x1` (before the kit update) | 0 | 0 | s6, own check |
+| Under 15% of instances added or changed | | 0.05% (own check), 0.048% (goal) | | s6 |
+| Outline, macros and pins unchanged | | unchanged, no frozen cell moved | | s6, `frozen` |
+| DRC, LVS, routing | no marker beyond a stock block's, LVS clean, 0 router markers | the same | the same | s6 |
+| Lines and branches covered 90% | 100% lines, 99.7% branches | the same | 100%, 99.7% | s6 |
+| Mutants: 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | the same | 29 of 30, 20 of 20 | s6 |
+| Scan shift through all 16 chains | 14,987 flops shifted through | the same | 16,121 flops | s6, own check |
+| Hand-off views read back, models within 5 ps of flat timing over the tables' edges and loads | | 1.60 ps at SS, 1.28 ps at FF | 1.55 ps at SS, 0.77 ps at FF | s6, own check |
 
 The hold buffers on the shift paths were caused by chains that ignored the clock tree: run r18 orders them
 along the tree and takes cells after routing from 74,590 to 66,504 (`runs/r18.rst`). The SRAM clock leads and
@@ -69,8 +69,8 @@ Closed: the specification, interface, integration notes and release note (`doc/`
 (`make model`), the whole RTL at full size, the reference model and the twelve-run testbench (all pass in
 two-state and four-state simulation at 8 and 16 entries), constraints for the functional and scan-shift modes,
 the flow to GDS, equivalence with the RTL, the own checks, the frozen design's sign-off, the kit-update ECO and
-its sign-off, the hand-off views with their readback, and the derivative `vtu_miss16` through every sign-off
-check but `record` (run d2), its own checks and its views.
+its sign-off, the hand-off views with their readback, and the derivative `vtu_miss16` with its sign-off, own
+checks and views (run s6).
 
 Open (`signoff/pending` lists the first four with their figures; none of them fails a sign-off check):
 - The first estimate of about 50,000 placed cells was not met; the plan was corrected to 63,000 after trial
