@@ -101,3 +101,8 @@ min = 4.25
 [[goal]]
 figure = "bench_hit_latency_max_cycles"
 max = 10
+
+# outline frozen with the derivative's RTL: the 2:1 die that 52% starting utilization gives (316.062 x 158.220 um)
+[[goal]]
+figure = "die_area_um2"
+max = 50008
