@@ -72,6 +72,8 @@ equiv-case: $(EQUIV_FLOW)/3_place.def
 # registers keep their names. The two netlists are proved equal register by register first, which shows a wrong
 # patch in seconds. Each netlist is then proved against the reference of the other side's RTL with the stages of
 # its own synthesis as hints, because the checker takes only a netlist as the candidate.
+EQUIV_GOLDEN_RTL ?= $(EQUIV_ROOT)/rtl
+EQUIV_GOLDEN_NAME ?= released
 EQUIV_PATCHED_RTL ?= $(EQUIV_ROOT)/build/vtu_miss16/rtl
 EQUIV_PATCH_ENTRIES ?= 8
 EQUIV_PATCH_BUILD ?= $(EQUIV_ROOT)/build/checks/equiv_patch
@@ -122,19 +124,25 @@ define equiv_cross
 	$(call equiv_run,$(EQUIV_PATCH_BUILD)/$(1)_on_$(2),$(1) netlist against the $(2) RTL)
 endef
 
-.PHONY: equiv-patch equiv-patch16 equiv-patch-case
+.PHONY: equiv-patch equiv-patch16 equiv-patch1125 equiv-patch-case
 
-equiv-patch: $(if $(filter $(EQUIV_ROOT)/build/vtu_miss16/rtl,$(EQUIV_PATCHED_RTL)),derivative-rtl)
-	$(call equiv_side,released,$(EQUIV_ROOT)/rtl)
+equiv-patch: $(if $(filter $(EQUIV_ROOT)/build/%,$(EQUIV_GOLDEN_RTL) $(EQUIV_PATCHED_RTL)),derivative-rtl)
+	$(call equiv_side,$(EQUIV_GOLDEN_NAME),$(EQUIV_GOLDEN_RTL))
 	$(call equiv_side,patched,$(EQUIV_PATCHED_RTL))
-	$(call equiv_netlists,released,patched)
-	$(call equiv_cross,patched,released)
-	$(call equiv_cross,released,patched)
-	@echo "PASS equiv-patch: the patched RTL equals the released RTL at MISS_ENTRIES=$(EQUIV_PATCH_ENTRIES)"
+	$(call equiv_netlists,$(EQUIV_GOLDEN_NAME),patched)
+	$(call equiv_cross,patched,$(EQUIV_GOLDEN_NAME))
+	$(call equiv_cross,$(EQUIV_GOLDEN_NAME),patched)
+	@echo "PASS equiv-patch: the patched RTL equals the $(EQUIV_GOLDEN_NAME) RTL at MISS_ENTRIES=$(EQUIV_PATCH_ENTRIES)"
 
 # Prove the same at the derivative's size
 equiv-patch16:
 	@$(MAKE) --no-print-directory equiv-patch EQUIV_PATCH_ENTRIES=16 EQUIV_PATCH_BUILD=$(EQUIV_ROOT)/build/checks/equiv_patch16
+
+# Prove the speed grade's combinational patches equal to the 16-entry derivative's patched RTL
+equiv-patch1125:
+	@$(MAKE) --no-print-directory equiv-patch EQUIV_PATCH_ENTRIES=16 EQUIV_GOLDEN_RTL=$(EQUIV_ROOT)/build/vtu_miss16/rtl \
+	  EQUIV_GOLDEN_NAME=vtu_miss16 EQUIV_PATCHED_RTL=$(EQUIV_ROOT)/build/vtu_1125/rtl \
+	  EQUIV_PATCH_BUILD=$(EQUIV_ROOT)/build/checks/equiv_patch1125
 
 # Show the proof failing on a wrong patch
 # The wrong patch takes the page size of a bypassed fill from the entry at the queue head. The case passes only
