@@ -17,25 +17,27 @@ THREADS ?= 8
 -include handoff/views.mk
 -include patches/patches.mk
 
-.PHONY: help test test-vtu test-vtu_miss16 bench early signoff
+.PHONY: help test test-vtu test-vtu_miss16 test-vtu_1125 bench early signoff
 
 help:
 	@echo "make test      checks that CI runs on both levels (lock, design, bench, flow to placement, equivalence,"
 	@echo "               early sign-off, kit update, the derivative's patch)"
 	@echo "make bench     the testbench runs through the sign-off command"
 	@echo "make model     the protocol models"
-	@echo "make final     a level to GDS; LEVEL=vtu (release 1.0, the default) or LEVEL=vtu_miss16"
+	@echo "make final     a level to GDS; LEVEL=vtu (release 1.0, the default), vtu_miss16 or vtu_1125"
 	@echo "make views     hand-off views of a level; make check-views reads them back"
 	@echo "make eco-all   the kit-update ECO of build/flow into build/eco, with timing before and after"
 	@echo "make signoff   every level from a clean checkout to GDS, the sign-offs, the own checks and the views"
 
 # Every level to GDS, the sign-offs, the own checks and the hand-off views
 # The frozen design is built and signed off first, then the kit-update ECO on its database, then the 16-entry
-# derivative on the updated kit. Every part runs even when one fails, so that one run reports every miss.
-# SIGNOFF_ARGS=--release applies the release bars.
+# derivative on the updated kit, then its 1.125 GHz grade. Every part runs even when one fails, so that one run
+# reports every miss. SIGNOFF_ARGS=--release applies the release bars.
 ECO_CHECK_LAYOUT = CHECK_LAYOUT=$(BUILD)/eco/6_final.def SCAN_ODB=$(abspath $(BUILD)/eco/6_final.odb)
 MISS16 = LEVEL=vtu_miss16
 MISS16_FINAL = ECO_FINAL_DEF=$(abspath $(BUILD)/vtu_miss16/flow/6_final.def)
+GRADE = LEVEL=vtu_1125
+GRADE_FINAL = ECO_FINAL_DEF=$(abspath $(BUILD)/vtu_1125/flow/6_final.def)
 signoff:
 	$(MAKE) final layout-picture NUM_CORES=$(THREADS)
 	status=0; \
@@ -49,6 +51,10 @@ signoff:
 	signoff run signoff/vtu_miss16.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/vtu_miss16 || status=1; \
 	$(MAKE) -k checks check-port-clock check-banned $(MISS16) $(MISS16_FINAL) || status=1; \
 	$(MAKE) views check-views $(MISS16) || status=1; \
+	$(MAKE) final layout-picture $(GRADE) NUM_CORES=$(THREADS) || status=1; \
+	signoff run signoff/vtu_1125.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/vtu_1125 || status=1; \
+	$(MAKE) -k checks check-port-clock check-banned $(GRADE) $(GRADE_FINAL) || status=1; \
+	$(MAKE) views check-views $(GRADE) || status=1; \
 	exit $$status
 
 # Run the testbench through the sign-off command
@@ -56,11 +62,12 @@ bench:
 	signoff run signoff/vtu.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # Checks that CI runs on every landing
-# The two levels run side by side, each in order and stopping at its first failure. What both share, the
-# derived kit files, the derivative's RTL copy and the cell models, is made first.
+# The levels run side by side, each in order and stopping at its first failure. What they share, the derived
+# kit files, the derivatives' RTL copies and the cell models, is made first. The speed grade's RTL is that of
+# vtu_miss16, so its coverage and mutants are left to its whole sign-off.
 test:
 	$(MAKE) kit-update derivative-rtl $(CELL_MODELS)/done
-	$(MAKE) -j2 --output-sync=recurse test-vtu test-vtu_miss16
+	$(MAKE) -j3 --output-sync=recurse test-vtu test-vtu_miss16 test-vtu_1125
 
 test-vtu:
 	signoff run signoff/vtu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j 6
@@ -84,3 +91,13 @@ test-vtu_miss16:
 	signoff run signoff/vtu_miss16.toml --early $(BUILD)/vtu_miss16/flow/3_place.def --out $(BUILD)/signoff/early_miss16
 	$(MAKE) check-floorplan check-reset-state check-tag-page-size check-utilization check-slvt check-cells check-scan \
 	  $(MISS16)
+
+test-vtu_1125:
+	signoff run signoff/vtu_1125.toml --only lock,design,bench --out $(BUILD)/signoff/ci_1125 -j 3
+	$(MAKE) equiv-patch1125 EQUIV_THREADS=2
+	$(MAKE) place $(GRADE) NUM_CORES=3
+	$(MAKE) check-place $(GRADE)
+	$(MAKE) equiv $(GRADE) EQUIV_THREADS=2
+	signoff run signoff/vtu_1125.toml --early $(BUILD)/vtu_1125/flow/3_place.def --out $(BUILD)/signoff/early_1125
+	$(MAKE) check-floorplan check-reset-state check-tag-page-size check-utilization check-slvt check-cells check-scan \
+	  $(GRADE)

@@ -4,6 +4,9 @@ CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 ifeq ($(origin layout_check),undefined)
 include $(CHECKS_ROOT)/tools/checks.mk
 endif
+ifeq ($(origin LEVEL_FUNC_SDC),undefined)
+include $(CHECKS_ROOT)/constraints/constraints.mk
+endif
 
 # Level
 # vtu is release 1.0 and keeps build/flow and build/checks. A derivative has a build folder, design description
@@ -25,9 +28,11 @@ CHECK_LIMITS := $(CHECKS_ROOT)/signoff/$(LEVEL).limits.toml
 
 # Planned placed cells
 # The first estimate of vtu was 50,000. Trial synthesis at the smallest miss table gave about 63,000, and the
-# plan was corrected to that. vtu_miss16 adds what the step to 16 entries took in the trial runs.
+# plan was corrected to that. vtu_miss16 adds what the step to 16 entries took in the trial runs, and vtu_1125
+# about 3% on vtu_miss16's placed cells for upsizing and register slices.
 PLANNED_CELLS_vtu := 63000
 PLANNED_CELLS_vtu_miss16 := 72000
+PLANNED_CELLS_vtu_1125 := 76000
 CHECK_PLANNED_CELLS = $(or $(PLANNED_CELLS_$(LEVEL)),$(error no planned cell count for LEVEL=$(LEVEL)))
 
 CASES := $(CHECKS_ROOT)/tests/cases
@@ -69,10 +74,10 @@ endef
 check-place:
 	@echo "check-place: $(CHECK_PLACED)"
 	@$(call layout_check,$(CHECKS_ROOT)/checks/constraint_check.tcl,$(CHECKS_BUILD)/place/func.log,\
-	  LIB_FILES='$(CHECK_LIBERTY)' ODB=$(CHECK_PLACED) SDC=$(CHECKS_ROOT)/constraints/vtu_func.sdc \
+	  LIB_FILES='$(CHECK_LIBERTY)' ODB=$(CHECK_PLACED) SDC=$(LEVEL_FUNC_SDC) \
 	  SCAN_CUT=1 REPORT_DIR=$(CHECKS_BUILD)/place)
 	@$(call layout_check,$(CHECKS_ROOT)/checks/constraint_check.tcl,$(CHECKS_BUILD)/place/shift.log,\
-	  LIB_FILES='$(CHECK_LIBERTY)' ODB=$(CHECK_PLACED) SDC=$(CHECKS_ROOT)/constraints/vtu_shift.sdc \
+	  LIB_FILES='$(CHECK_LIBERTY)' ODB=$(CHECK_PLACED) SDC=$(LEVEL_SHIFT_SDC) \
 	  SCAN_CUT=0 REPORT_DIR=$(CHECKS_BUILD)/place)
 	@$(call layout_check,$(CHECKS_ROOT)/checks/place_checks.tcl,$(CHECKS_BUILD)/place/layout.log,ODB=$(CHECK_PLACED))
 

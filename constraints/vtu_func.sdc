@@ -1,7 +1,11 @@
 # Functional mode
 
 # Core clock
-create_clock -name clk -period 941 [get_ports clk]
+# A speed grade sets core_period before it reads this file.
+if {![info exists core_period]} {
+  set core_period 941
+}
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -71,7 +75,7 @@ set_input_delay {*}$apb_edge -min 0 [get_ports apb_rst_n]
 # Reset synchronizer inputs
 # Both resets are asserted asynchronously into two-flop synchronizers, so the wire gets one period of its own
 # clock and no hold check.
-set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
 set_false_path -hold -from [get_ports apb_rst_n]
@@ -79,9 +83,9 @@ set_false_path -hold -from [get_ports apb_rst_n]
 # Core and APB crossing
 # The handshake levels pass two-flop synchronizers and the command and read data are held while they cross.
 # Bound every crossing wire by the core period, which is shorter than the handshake, and drop hold.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 
 # Scan ports

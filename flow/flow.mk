@@ -4,6 +4,9 @@ VTU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 ifeq ($(origin synthesize),undefined)
 include $(VTU_ROOT)/tools/tools.mk
 endif
+ifeq ($(origin LEVEL_FUNC_SDC),undefined)
+include $(VTU_ROOT)/constraints/constraints.mk
+endif
 
 # Level
 # vtu is release 1.0 and builds in build/flow. A derivative builds in a folder of its own from its patched copy
@@ -25,8 +28,10 @@ endif
 STAMPS := $(FLOW_BUILD)/stamps
 RESULTS := $(FLOW_BUILD)/orfs/results/asap7/vtu/base
 REPORTS := $(FLOW_BUILD)/orfs/reports/asap7/vtu/base
-FUNC_SDC := $(VTU_ROOT)/constraints/vtu_func.sdc
+FUNC_SDC := $(LEVEL_FUNC_SDC)
+FUNC_SDC_FILES := $(LEVEL_FUNC_SDC_FILES)
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/vtu*.sv))
+FLOW_OUTLINE := $(wildcard $(VTU_ROOT)/flow/$(LEVEL)_outline.mk)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
   VTU_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
 
@@ -64,16 +69,30 @@ $(LEVEL_PLATFORM)/setRC.tcl: $(VTU_ROOT)/build/eco/kit/kit_update.txt
 	rm $(LEVEL_PLATFORM)/setRC.tcl $(LEVEL_PLATFORM)/rcx_patterns.rules
 	cp $(VTU_ROOT)/build/eco/kit/rcx_patterns.rules $(VTU_ROOT)/build/eco/kit/setRC.tcl $(LEVEL_PLATFORM)/
 
+# Functional constraints of the flow
+# The flow copies its SDC into its results folder and reads the copy, where a file that it sources is not found.
+# A level whose functional file reads the shared one therefore gets both joined in one file in its build folder,
+# rewritten only when it changes.
+ifeq ($(words $(FUNC_SDC_FILES)),1)
+FLOW_FUNC_SDC := $(FUNC_SDC)
+else
+FLOW_FUNC_SDC := $(FLOW_BUILD)/vtu_func.sdc
+$(FLOW_FUNC_SDC): FORCE
+	@mkdir -p $(@D)
+	@{ sed '/^source .*vtu_func.sdc/d' $(FUNC_SDC); cat $(filter-out $(FUNC_SDC),$(FUNC_SDC_FILES)); } >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "constraints: $@ written"; fi
+endif
+
 # A derivative's RTL copy and its platform are made first.
-$(STAMPS)/netlist.sum: $(if $(SYNTH_KIT_FILES),derivative-rtl $(LEVEL_PLATFORM)/setRC.tcl) FORCE
-	$(call content_stamp,$@,$(RTL_FILES) $(VTU_ROOT)/tools/synth.tcl $(FUNC_SDC) $(SYNTH_KIT_FILES),MISS_ENTRIES=$(MISS_ENTRIES) $(TOOL_VERSIONS))
+$(STAMPS)/netlist.sum: $(if $(SYNTH_KIT_FILES),derivative-rtl $(LEVEL_PLATFORM)/setRC.tcl) $(filter $(FLOW_BUILD)/%,$(FLOW_FUNC_SDC)) FORCE
+	$(call content_stamp,$@,$(RTL_FILES) $(VTU_ROOT)/tools/synth.tcl $(FUNC_SDC_FILES) $(SYNTH_KIT_FILES),MISS_ENTRIES=$(MISS_ENTRIES) $(TOOL_VERSIONS))
 
 $(FLOW_BUILD)/synth/vtu.v: $(STAMPS)/netlist.sum
-	$(call synthesize,$(FLOW_BUILD)/synth,$(RTL_DIR),$(FUNC_SDC),$(SYNTH_KIT_FILES))
+	$(call synthesize,$(FLOW_BUILD)/synth,$(RTL_DIR),$(FLOW_FUNC_SDC),$(SYNTH_KIT_FILES))
 	cp $@ $(FLOW_BUILD)/vtu.synth.v
 
 $(STAMPS)/synth.sum: $(FLOW_BUILD)/synth/vtu.v FORCE
-	$(call content_stamp,$@,$< $(FUNC_SDC) $(sort $(VTU_ROOT)/flow/config.mk $(FLOW_CONFIG)),$(TOOL_VERSIONS))
+	$(call content_stamp,$@,$< $(FUNC_SDC_FILES) $(sort $(VTU_ROOT)/flow/config.mk $(FLOW_CONFIG)) $(FLOW_OUTLINE),$(TOOL_VERSIONS))
 
 $(FLOW_BUILD)/1_synth.def: $(STAMPS)/synth.sum
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -94,6 +113,7 @@ OUTLINE_BUILD := $(FLOW_BUILD)/outline
 freeze-outline: $(FLOW_BUILD)/synth/vtu.v
 	rm -rf $(OUTLINE_BUILD) && mkdir -p $(OUTLINE_BUILD)/synth
 	cp $< $(OUTLINE_BUILD)/synth/vtu.v
+	$(if $(filter $(FLOW_BUILD)/%,$(FLOW_FUNC_SDC)),cp $(FLOW_FUNC_SDC) $(OUTLINE_BUILD)/)
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) VTU_BUILD=$(OUTLINE_BUILD) \
 	  NUM_CORES=$(NUM_CORES) FREEZE_OUTLINE=1 do-yosys-canonicalize do-yosys do-1_synth do-2_1_floorplan \
 	  >$(OUTLINE_BUILD)/floorplan.log 2>&1 || { tail -20 $(OUTLINE_BUILD)/floorplan.log; exit 1; }

@@ -5,11 +5,19 @@ ifeq ($(origin layout_script),undefined)
 include $(VTU_ROOT)/tools/tools.mk
 endif
 
-SRAM_CLOCK_ODB ?= $(VTU_ROOT)/build/flow/6_final.odb
-SRAM_CLOCK_SPEF_SS ?= $(VTU_ROOT)/build/flow/6_final.spef
-SRAM_CLOCK_SPEF_FF ?= $(VTU_ROOT)/build/flow/6_final.spef
-SRAM_CLOCK_SDC ?= $(VTU_ROOT)/constraints/vtu_func.sdc
-SRAM_CLOCK_DIR ?= $(VTU_ROOT)/build/flow
+ifeq ($(origin LEVEL_FUNC_SDC),undefined)
+include $(VTU_ROOT)/constraints/constraints.mk
+endif
+
+# Level
+# The report reads a level's final layout with the flow's own extraction and the level's functional constraints.
+LEVEL ?= vtu
+SRAM_CLOCK_FLOW := $(VTU_ROOT)/build/$(if $(filter vtu,$(LEVEL)),flow,$(LEVEL)/flow)
+SRAM_CLOCK_ODB ?= $(SRAM_CLOCK_FLOW)/6_final.odb
+SRAM_CLOCK_SPEF_SS ?= $(SRAM_CLOCK_FLOW)/6_final.spef
+SRAM_CLOCK_SPEF_FF ?= $(SRAM_CLOCK_FLOW)/6_final.spef
+SRAM_CLOCK_SDC ?= $(LEVEL_FUNC_SDC)
+SRAM_CLOCK_DIR ?= $(SRAM_CLOCK_FLOW)
 SRAM_CLOCK_SCRIPTS = $(addprefix $(VTU_ROOT)/flow/,sram_clock_report.tcl clock_arrival.tcl)
 
 # Liberty of every threshold at a corner, and the SRAM views
@@ -34,8 +42,8 @@ endef
 .PHONY: sram-clock-report
 sram-clock-report: $(SRAM_CLOCK_DIR)/sram_clock_SS.txt $(SRAM_CLOCK_DIR)/sram_clock_FF.txt
 
-$(SRAM_CLOCK_DIR)/sram_clock_SS.txt: $(SRAM_CLOCK_ODB) $(SRAM_CLOCK_SPEF_SS) $(SRAM_CLOCK_SDC) $(SRAM_CLOCK_SCRIPTS)
+$(SRAM_CLOCK_DIR)/sram_clock_SS.txt: $(SRAM_CLOCK_ODB) $(SRAM_CLOCK_SPEF_SS) $(LEVEL_FUNC_SDC_FILES) $(SRAM_CLOCK_SCRIPTS)
 	$(call sram_clock_report,SS)
 
-$(SRAM_CLOCK_DIR)/sram_clock_FF.txt: $(SRAM_CLOCK_ODB) $(SRAM_CLOCK_SPEF_FF) $(SRAM_CLOCK_SDC) $(SRAM_CLOCK_SCRIPTS)
+$(SRAM_CLOCK_DIR)/sram_clock_FF.txt: $(SRAM_CLOCK_ODB) $(SRAM_CLOCK_SPEF_FF) $(LEVEL_FUNC_SDC_FILES) $(SRAM_CLOCK_SCRIPTS)
 	$(call sram_clock_report,FF)

@@ -7,6 +7,9 @@ endif
 ifeq ($(origin views_script),undefined)
 include $(VTU_ROOT)/tools/views.mk
 endif
+ifeq ($(origin LEVEL_FUNC_SDC),undefined)
+include $(VTU_ROOT)/constraints/constraints.mk
+endif
 
 # Sources and output of each level
 # The views of vtu stand for the database after the kit-update ECO, and the database that the ECO started from
@@ -33,6 +36,11 @@ VIEWS_CORNERS := SS TT FF
 VIEWS_MODEL_CORNERS := SS FF
 VIEWS_MODES := func shift
 VIEWS_SCRIPTS := $(VTU_ROOT)/handoff
+
+# Constraints of each mode
+# $(call views_sdc,MODE): the file that the mode reads, and $(call views_sdc_files,MODE) every file it takes
+views_sdc = $(if $(filter func,$(1)),$(LEVEL_FUNC_SDC),$(VTU_ROOT)/constraints/vtu_$(1).sdc)
+views_sdc_files = $(if $(filter func,$(1)),$(LEVEL_FUNC_SDC_FILES),$(VTU_ROOT)/constraints/vtu_$(1).sdc)
 
 # Parasitics of the kit update
 # Each corner's SPEF is taken from the source where it has one. A build on the updated kit has one SPEF,
@@ -115,7 +123,8 @@ endif
 
 # Timing model of each corner
 # The model is written from the functional constraints without their driving cells, since a driving cell on the
-# clock port would count into every arc, and the top times its own drivers. The writer keeps each port net's
+# clock port would count into every arc, and the top times its own drivers. A level's own functional file is
+# joined with the shared one in place of its source line. The writer keeps each port net's
 # delay as it is for a sharp edge, but the late delay of a long port net grows with the edge, by up to 8.4 ps
 # from 160 ps on. The session therefore also times every input at each edge of VIEWS_EDGES (ps), and the setup
 # and hold constraints are taken along the data edge from those figures.
@@ -123,13 +132,13 @@ VIEWS_EDGES := 0 5 10 20 40 80 160 240 320
 
 $(VIEWS_STAMPS)/model_%.sum: $(VIEWS_STAMPS)/database.sum $(VIEWS_DIR)/vtu_%.spef FORCE
 	$(call content_stamp,$@,$(VIEWS_STAMPS)/database.sum $(VIEWS_DIR)/vtu_$*.spef \
-	  $(VTU_ROOT)/constraints/vtu_func.sdc /opt/signoff/sdc.tcl $(VIEWS_SCRIPTS)/timing_model.tcl \
+	  $(LEVEL_FUNC_SDC_FILES) /opt/signoff/sdc.tcl $(VIEWS_SCRIPTS)/timing_model.tcl \
 	  $(VIEWS_SCRIPTS)/model_edges.py $(VIEWS_SCRIPTS)/views.mk,$(call views_liberty,$*) $(VIEWS_EDGES))
 
 $(VIEWS_MODEL_CORNERS:%=$(VIEWS_DIR)/vtu_%.lib): $(VIEWS_DIR)/vtu_%.lib: $(VIEWS_STAMPS)/model_%.sum
 	@echo "views: timing model at $*"
 	@mkdir -p $(VIEWS_WORK)
-	sed '/^set_driving_cell/d' $(VTU_ROOT)/constraints/vtu_func.sdc >$(VIEWS_WORK)/model_$*.sdc
+	sed -e '/^set_driving_cell/d' -e '/^source .*vtu_func.sdc/d' $(LEVEL_FUNC_SDC_FILES) >$(VIEWS_WORK)/model_$*.sdc
 	@! grep -n 'set_driving_cell' $(VIEWS_WORK)/model_$*.sdc
 	$(call views_script,$(VIEWS_SCRIPTS)/timing_model.tcl,$(VIEWS_WORK)/model_$*.log,\
 	  LIB_FILES='$(call views_liberty,$*)' ODB=$(VIEWS_DATABASE) SPEF=$(VIEWS_DIR)/vtu_$*.spef \
@@ -142,7 +151,7 @@ $(VIEWS_MODEL_CORNERS:%=$(VIEWS_DIR)/vtu_%.lib): $(VIEWS_DIR)/vtu_%.lib: $(VIEWS
 # Constraints of each mode, resolved against the built tree at the slow and fast corners
 $(VIEWS_STAMPS)/sdc_%.sum: $(VIEWS_STAMPS)/database.sum $(VIEWS_MODEL_CORNERS:%=$(VIEWS_DIR)/vtu_%.spef) FORCE
 	$(call content_stamp,$@,$(VIEWS_STAMPS)/database.sum $(VIEWS_MODEL_CORNERS:%=$(VIEWS_DIR)/vtu_%.spef) \
-	  $(VTU_ROOT)/constraints/vtu_$*.sdc /opt/signoff/sdc.tcl $(VIEWS_SCRIPTS)/mode_sdc.tcl \
+	  $(call views_sdc_files,$*) /opt/signoff/sdc.tcl $(VIEWS_SCRIPTS)/mode_sdc.tcl \
 	  $(VIEWS_SCRIPTS)/views.mk,$(foreach corner,$(VIEWS_MODEL_CORNERS),$(call views_liberty,$(corner))))
 
 # write_sdc names the slow corner's library in every driving cell, which then fails to load at the fast corner.
@@ -152,7 +161,7 @@ $(VIEWS_MODES:%=$(VIEWS_DIR)/vtu_%.sdc): $(VIEWS_DIR)/vtu_%.sdc: $(VIEWS_STAMPS)
 	$(call views_script,$(VIEWS_SCRIPTS)/mode_sdc.tcl,$(VIEWS_WORK)/sdc_$*.log,\
 	  CORNERS='$(VIEWS_MODEL_CORNERS)' $(foreach corner,$(VIEWS_MODEL_CORNERS),\
 	  LIB_FILES_$(corner)='$(call views_liberty,$(corner))' SPEF_$(corner)=$(VIEWS_DIR)/vtu_$(corner).spef) \
-	  ODB=$(VIEWS_DATABASE) SDC=$(VTU_ROOT)/constraints/vtu_$*.sdc OUT=$(VIEWS_WORK)/written_$*.sdc)
+	  ODB=$(VIEWS_DATABASE) SDC=$(call views_sdc,$*) OUT=$(VIEWS_WORK)/written_$*.sdc)
 	sed 's/^set_driving_cell -library [^ ]* /set_driving_cell /' $(VIEWS_WORK)/written_$*.sdc >$@
 
 # View check
