@@ -161,6 +161,7 @@ check-port-clock-case:
 # Bench files and runs of the level
 CHECK_BENCH_FILES = $(addprefix $(CHECKS_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(CHECK_DESIGN)'))['bench']['files']))"))
 CHECK_BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(run.split('=')[1] for run in json.load(open('$(CHECK_DESIGN)'))['bench']['plusargs']))")
+CHECK_PERIOD_NS = $(shell python3 -c "import json; print(json.load(open('$(CHECK_DESIGN)'))['clocks'][0]['period_ns'])")
 CHECK_BENCH_SOURCES = $(CHECK_RTL) $(CHECK_MACRO_MODELS) -v $(ASAP7)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   $(CHECKS_ROOT)/tb/vtu_tag_check.sv
 
@@ -171,13 +172,13 @@ check-tag-page-size: $(if $(filter-out vtu,$(LEVEL)),derivative-rtl)
 	@for run in $(CHECK_BENCH_RUNS); do \
 	  echo "check-tag-page-size: run $$run"; \
 	  $(call simulate,$(CHECKS_BUILD)/tag_page_size/$$run.log,$(CHECK_BENCH_SOURCES) $(CHECK_BENCH_FILES) \
-	    --top vtu_tb $(BENCH_SIM_OPTIONS) +test=$$run +period_ns=0.941 --seed 1) || exit 1; \
+	    --top vtu_tb $(BENCH_SIM_OPTIONS) +test=$$run +period_ns=$(CHECK_PERIOD_NS) --seed 1) || exit 1; \
 	done
 
 check-tag-page-size-case: $(if $(filter-out vtu,$(LEVEL)),derivative-rtl)
 	$(call expect_failure,check-tag-page-size-case,$(call simulate,$(CHECKS_BUILD)/tag_page_size_case/sim.log,\
 	  $(CHECK_BENCH_SOURCES) $(CASES)/tag_page_size_bad/stuck_page_size.sv $(CHECK_BENCH_FILES) \
-	  --top vtu_tb $(BENCH_SIM_OPTIONS) +test=workload +period_ns=0.941 --seed 1))
+	  --top vtu_tb $(BENCH_SIM_OPTIONS) +test=workload +period_ns=$(CHECK_PERIOD_NS) --seed 1))
 
 # Derivative's bench on the 8-entry RTL
 check-miss-entries-case:
