@@ -22,6 +22,29 @@ vtu,setup_slack_ns,0.022495
 vtu,synth_cells,57171
 vtu,timed_endpoints,66036
 vtu,wire_length_um,751241
+vtu_1125,bench_cycles,9588
+vtu_1125,bench_hit_elements_per_cycle,4
+vtu_1125,bench_hit_latency_max_cycles,8
+vtu_1125,bench_indexed_elements_per_cycle,3.779
+vtu_1125,bench_miss_elements_per_cycle,0.953
+vtu_1125,bench_miss_entries_seen,16
+vtu_1125,bench_park_write_elements_per_cycle,1
+vtu_1125,bench_steady_end_ns,4798
+vtu_1125,bench_steady_start_ns,3473
+vtu_1125,cell_area_um2,12212.3
+vtu_1125,core_area_um2,48018.6
+vtu_1125,die_area_um2,50015.9
+vtu_1125,excepted_endpoints,1132
+vtu_1125,exceptions,20
+vtu_1125,hit_elements_per_ns,4.5045
+vtu_1125,hold_slack_ns,0.009178
+vtu_1125,max_delays_ns,10.888
+vtu_1125,period_ns,0.888
+vtu_1125,power_mw,118.203
+vtu_1125,setup_slack_ns,0.031126
+vtu_1125,synth_cells,67007
+vtu_1125,timed_endpoints,70606
+vtu_1125,wire_length_um,835455
 vtu_eco,bench_cycles,9792
 vtu_eco,bench_hit_elements_per_cycle,4
 vtu_eco,bench_hit_latency_max_cycles,8
