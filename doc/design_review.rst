@@ -3,12 +3,13 @@ Design review
 
 The implementation plan was reviewed before any design work. The review
 worked concrete cases through it and found faults R1 to R12. A second
-reading of the plan found R13 to R18, and a review of the 16-entry
-derivative ``vtu_miss16`` found R19 to R21. The plan and the specification
-were corrected for every finding. The last column names the flow run or
-testbench run (``+test=NAME``) that covers the row. The testbench runs named
-here pass in two-state simulation of the RTL, with seed 1 and the 941 ps
-clock, at both levels. A row says "not yet covered" until a run covers it,
+reading of the plan found R13 to R18, a review of the 16-entry derivative
+``vtu_miss16`` found R19 to R21, and a review of its 1.125 GHz grade
+``vtu_1125`` found R22 to R26. The plan and the specification were corrected
+for every finding. The last column names the flow run or testbench run
+(``+test=NAME``) that covers the row. The testbench runs named here pass in
+two-state simulation of the RTL, with seed 1, at the 941 ps clock at the
+first two levels and at 888 ps at the grade. A row says "not yet covered" until a run covers it,
 and the run meant to cover it is then named in brackets.
 
 .. list-table::
@@ -193,3 +194,54 @@ and the run meant to cover it is then named in brackets.
      - ``full`` at both levels; the planted fault ``eight_entries`` of the
        derivative's sign-off and ``check-miss-entries-case`` fail the
        bench on an 8-entry build
+   * - R22
+     - A register slice in the offset adder or the tag compare lengthens
+       the seven cycles from issue to the park unit, for which the park
+       write queue and the result slots are sized exactly, so a hit stream
+       issues seven groups in eight cycles (3.94 G/s).
+     - high
+     - Combinational fixes first, and one queue place per lane and one
+       result slot for each added cycle. The trial met timing with every
+       group at +40 ps or more at placement, so no cycle was added and the
+       sizes stay 7 and 8.
+     - ``workload`` at 888 ps on the trial RTL before freeze (run g1) and
+       in the grade's sign-off (run g2): 4.000 elements a cycle, 4.50 G/s
+   * - R23
+     - The miss round trip of 14 + *a* cycles has no spare cycle at 16
+       entries. One added cycle gives 0.94 elements a cycle on the new-page
+       stream and two give 0.89, below the 0.9 floor.
+     - high
+     - The loop's paths are closed without an added cycle. The trial added
+       none.
+     - ``full`` at 888 ps (runs g1 and g2): 0.953 elements a cycle with 16
+       entries in use, under the goal of at least 0.9
+   * - R24
+     - A register added between the segment read and stage 2, between the
+       bank read and the result, or between the fill register and the entry
+       leaves a lookup in a stage that no hazard rule covers.
+     - high
+     - No cycle is moved. The grade's RTL is the derivative's patched RTL
+       with no patch of its own, so the hazard rules and the pipeline model
+       stand as they are.
+     - ``make equiv-patch1125`` proves the grade's RTL equal to
+       ``vtu_miss16``'s; ``make model`` runs the unchanged pipeline model
+   * - R25
+     - The SRAM clock lead only moves time between a bank's input side and
+       its read side, so bank 3 closes by lead alone only if its input side
+       has at least 69 ps at 941 ps.
+     - medium
+     - The input side was read first from ``vtu_miss16``'s routed run:
+       135.2 ps at SS, so the compare needs no change. The leads were
+       derived again for 888 ps.
+     - run g1 (``make sram-clock-report LEVEL=vtu_miss16``); run g2: the
+       SRAM clock report of the grade at SS and FF for all twelve SRAMs
+   * - R26
+     - Outside delays scaled with the period (355, 401 and 445 ps) would be
+       kinder than the requirements, whose neighbours keep 376, 424 and
+       471 ps.
+     - medium
+     - The constraints keep the requirements' outside delays, so the inside
+       budgets become 484, 436 and 389 ps. The port registers stay in the
+       rows under their pins, sized by the flow's repair.
+     - run g2: the sign-off's port budgets in the ``func`` mode and
+       ``check-port-clock`` (port flops within 30 ps of their mean arrival)

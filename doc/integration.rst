@@ -242,3 +242,31 @@ is the segment table's SRAM. The rest of the port timing starts and ends at
 registers. Inside the block, the SRAMs' read and write paths and the hold
 margins at their pins rest on the same views, and so does the models'
 minimum period wherever such a path limits it.
+
+The 1.125 GHz grade
+-------------------
+
+The chip's faster grade runs the port's lanes at 112.5 Gb/s and uses the
+unit ``vtu_1125``. It is the 16-entry derivative closed at 888 ps, with the
+same ports, pin order, protocol, clocks, modes and floorplan arrangement.
+For the chip, these things differ:
+
+* ``clk`` is 1.125 GHz (888 ps). The MAC, the transaction pipeline and the
+  agent's side of the miss and fill channels run on it as before.
+* The neighbours keep their outside budgets in picoseconds: 376 ps ahead of
+  the unit's inputs, 424 ps after ``res_valid`` and ``res_data``, and
+  471 ps after the other outputs. Their logic gets no more time than at
+  941 ps, and the unit's own share of each cycle shrinks by 53 ps.
+* Every rule that counts cycles stays, so each takes less time. The
+  transaction pipeline must return a credit within 5 cycles (4.44 ns), and
+  the new-page stream reaches 0.953 elements a cycle only when the agent
+  answers a miss in 2 cycles (1.78 ns). A slower agent lowers that rate to
+  16 / (14 + *a*) elements a cycle, where *a* is its answer time in cycles.
+* The die is 316.116 x 158.220 um, 54 nm wider than ``vtu_miss16``'s, and
+  the pins are spread along the wider edge. Use the grade's own abstract.
+* The macros draw 6.4 mW for each 64x256 and 3.2 mW for each 128x64.
+
+``make views check-views LEVEL=vtu_1125`` builds the grade's views from its
+flow build into ``build/vtu_1125/views/`` and reads them back, with the same
+files as the derivative's. Their functional constraints are those of the
+888 ps clock.

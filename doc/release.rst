@@ -1,6 +1,40 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 adds the speed grade ``vtu_1125``, the 16-entry derivative
+closed at 1.125 GHz (888 ps) for the chip's grade whose lanes run at
+112.5 Gb/s. Released levels keep their RTL, scripts and databases:
+``make signoff`` rebuilds ``vtu``, ``vtu_eco`` and ``vtu_miss16`` byte for
+byte, and then builds and signs off the grade under its own configuration.
+The commit of the release is named in the repository's README.
+
+The grade's RTL is the derivative's patched RTL with no patch of its own,
+proved equal to it by ``make equiv-patch1125``. Its trial synthesis and
+placement met the period with every path group at +40 ps or more, so no path
+was restructured and no cycle was added. Hits still run at four elements a
+cycle, now 4.50 G elements/s, with a latency of 8 cycles, and the new-page
+stream at 0.953 elements a cycle. The port budgets outside the block keep the
+requirements' picoseconds, so each inside budget is 53 ps shorter. The die is
+316.116 x 158.220 um, from the grade's own synthesis at 52%.
+
+The functional constraints now take the core period as a variable, 941 ps
+unless a level's own file sets it. The crossing and reset limits follow the
+period. The released levels' constraints evaluate exactly as before.
+
+``make views LEVEL=vtu_1125`` writes the grade's views into
+``build/vtu_1125/views``, with the same files as the derivative's.
+
+Known limitations of the grade:
+
+* The limitations of ``vtu_miss16`` hold for the grade, since its RTL is the
+  same.
+* Every cycle-counted rule of the chip interface takes less time at 888 ps,
+  the five-cycle credit turnaround and the agent's answer time among them
+  (see :doc:`integration`).
+
 Release 1.1
 -----------
 

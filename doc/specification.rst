@@ -14,7 +14,11 @@ translation cache, and returned with its element tag and a status.
 The block is implemented flat in ASAP7 at 1.0625 GHz (941 ps), with 12 SRAMs
 and about 62,800 placed standard cells before the clock tree (run s3). The
 first estimate of 50,000 cells was corrected to 63,000 after trial synthesis
-at the smallest miss table allowed.
+at the smallest miss table allowed. The derivative ``vtu_miss16`` has 16
+miss entries and is built on the updated kit, and ``vtu_1125`` is that
+derivative closed at 1.125 GHz (888 ps) for the chip's faster grade (see
+`Speed grade at 1.125 GHz`_).
+
 Port signals, field layouts and registers are described in :doc:`interface`,
 and the notes for the chip integrator in :doc:`integration`. The protocol
 models that checked the miss handling rules are described in
@@ -1100,42 +1104,51 @@ pinned in the level's flow settings, so that later builds keep it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Item
      - ``vtu`` (release 1.0)
      - ``vtu_miss16``
+     - ``vtu_1125``
      - Plan estimate
    * - ``MISS_ENTRIES``
      - 8
      - 16
+     - 16
      -
    * - Macros (12), um\ :sup:`2`
+     - 13,732.9
      - 13,732.9
      - 13,732.9
      - 13,733
    * - Standard cells with scan flops, um\ :sup:`2`
      - 9,909.2
      - 11,204.5
+     - 11,207.8
      - 7,400 at 8 entries
    * - Core, um
      - 303.804 x 149.850
      - 311.958 x 153.900
+     - 312.012 x 153.900
      - about 285 x 143 at 8 entries
    * - Die, um
      - 307.908 x 154.170
      - 316.062 x 158.220
+     - 316.116 x 158.220
      - about 316 x 158 at 16 entries
    * - Die area, um\ :sup:`2`
      - 47,470
      - 50,007
+     - 50,016
      - about 49,900 at 16 entries
    * - Start utilization of the pinned outline
      - 51.9%
      - 51.9%
+     - 52.0%
      - 52%
    * - North band above the bank stacks, um
      - 53.3
+     - 57.3
      - 57.3
      - at least 44
 
@@ -1144,7 +1157,11 @@ is pinned as ``DIE_AREA`` and ``CORE_AREA`` in its flow settings. The
 derivative's outline came from the same script on the first synthesis of its
 patched RTL on the updated kit (cells of 11,196.8 um\ :sup:`2`, so that 52%
 gave a core of 311.958 x 153.900 um). ``make freeze-outline LEVEL=vtu_miss16``
-wrote it into the derivative's settings. The cell areas in the table are those
+wrote it into the derivative's settings. The grade ``vtu_1125`` synthesizes
+the same RTL for 888 ps into cells of 11,207.8 um\ :sup:`2`, so that 52%
+gave a core of 312.012 x 153.900 um, and ``make freeze-outline
+LEVEL=vtu_1125`` wrote that outline into the grade's settings at its RTL
+freeze. The cell areas in the table are those
 of the current synthesis on each pinned outline, as the start utilization
 check reads them. The height must leave the north band at least 44 um of rows
 above the stack of two 46.8 um macros and their 2 um halo.
@@ -1245,6 +1262,219 @@ the held fill, it would load words while ``maint_valid`` is low, which the
 crossbar ignores but the equivalence proof cannot accept, and the enable's
 path keeps +250 ps at placement. The second patch sets the default of
 ``MISS_ENTRIES`` to 16.
+
+Speed grade at 1.125 GHz
+------------------------
+
+``vtu_1125`` is ``vtu_miss16`` closed at 888 ps for the chip's faster grade,
+whose port lanes run at 112.5 Gb/s. Function, ports, pin order, edges, modes,
+port prefixes, the 12 SRAMs and the floorplan's arrangement are those of
+``vtu_miss16``, on the updated kit. The grade's RTL is the derivative's
+patched RTL with no patch of its own: synthesis and layout met the period
+with every path group at +40 ps or more at placement (run g1), so no path was
+restructured and no cycle was added or moved. ``make equiv-patch1125``
+proves the grade's RTL equal to ``vtu_miss16``'s. The pipeline table, the
+hazard rules of the segment write, the invalidate drain and the fill's
+compare, and the pipeline model hold unchanged.
+
+Clock and ports
+~~~~~~~~~~~~~~~
+
+``clk`` is the 112.5 Gb/s lane rate divided by 100, 1.125 GHz, taken as
+888 ps. Uncertainty stays 28 ps for setup and 8 ps for hold, since jitter
+and margin do not shrink with the period, so 860 ps of each cycle are usable.
+``apb_clk`` and the scan shift stay at 10 ns. The grade's functional file sets
+the core period and reads the shared constraints, whose crossing and reset
+limits follow it.
+
+The abutting blocks keep the outside delays of the requirements in
+picoseconds, so every inside budget is 53 ps shorter than at 941 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Ports
+     - Outside (ps)
+     - Inside (ps)
+     - Direction
+   * - ``req_valid``, ``req_data``, ``fill_valid``, ``fill_data``,
+       ``res_credit``, ``miss_ready``
+     - 376
+     - 484
+     - in
+   * - ``res_valid``, ``res_data``
+     - 424
+     - 436
+     - out
+   * - ``miss_valid``, ``miss_data``, ``req_ready``, ``fill_ready``
+     - 471
+     - 389
+     - out
+   * - APB inputs and outputs (10 ns cycle)
+     - 4,000
+     - 5,972
+     - in, out
+
+Every port but ``miss_ready`` has its register at the pin. The port
+registers are placed in the rows under their pins and sized by the flow's
+repair, with no change to the RTL, and they stay within 30 ps of their mean
+arrival.
+
+Sizes and margins at 888 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No stage moved, so every size that counts cycles stays as derived under
+`Sizes and margins`_. Seven cycles pass from issue to the park unit, so the
+park write queue keeps 7 places per lane and the result unit 8 slots. The
+miss round trip stays 14 + *a* cycles, and at *a* = 2 the new-page stream is
+bounded by 16 / 16 and runs at 0.953 elements a cycle. The credit
+turnaround stays five cycles, which is 4.44 ns at this clock. Hit latency
+stays 8 cycles, 7.1 ns. Four elements a cycle give 4.50 G elements/s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - ``vtu_miss16`` (941 ps)
+     - ``vtu_1125`` (888 ps)
+   * - Hit elements a second, at four a cycle
+     - 4.25 G
+     - 4.50 G
+   * - Hit latency, 8 cycles
+     - 7.5 ns
+     - 7.1 ns
+   * - Park write queue, places per lane
+     - 7
+     - 7
+   * - Result slots
+     - 8
+     - 8
+   * - Miss round trip at *a* = 2
+     - 16 cycles, 15.1 ns
+     - 16 cycles, 14.2 ns
+   * - Credit turnaround
+     - 5 cycles, 4.7 ns
+     - 5 cycles, 4.4 ns
+   * - Macro power, per 64x256 and per 128x64
+     - 6 and 3 mW
+     - 6.4 and 3.2 mW
+   * - Usable part of the cycle
+     - 913 ps
+     - 860 ps
+
+SRAM clock leads at 888 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lead only moves time between an SRAM's input side and its read side.
+Before the grade was built, the input side of bank 3's tag SRAM was read from
+``vtu_miss16``'s routed layout: 135.2 ps at SS and 941 ps, above the 69 ps
+that the two sides need together when both lose 53 ps. The compare therefore
+needs no change in the RTL, and the flow keeps its aim of 60 ps at SS.
+
+The band is derived as under `SRAM clock lead`_, from the grade's final
+layout with the flow's extraction (``make sram-clock-report
+LEVEL=vtu_1125``). Each SRAM's lead must lie between its lead at FF less its
+worst input hold slack at FF and its lead at SS plus its worst input setup
+slack at SS. Over all twelve SRAMs the band is 13 ps at FF, set by the low
+segment SRAM, to 104 ps at SS, set by the high segment SRAM. The leads lie
+within it. The tag SRAMs' read paths end at their own entry SRAMs' write
+data, and those paths limit only the difference of the two leads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 16 16 16
+
+   * - SRAM
+     - Lead SS (ps)
+     - Lead FF (ps)
+     - Input setup SS (ps)
+     - Read setup SS (ps)
+     - Input hold FF (ps)
+   * - ``u_bank_0.u_entry_ram``
+     - 53
+     - 26
+     - 96
+     - 471
+     - 40
+   * - ``u_bank_0.u_tag_ram``
+     - 64
+     - 37
+     - 71
+     - 71
+     - 30
+   * - ``u_bank_1.u_entry_ram``
+     - 64
+     - 36
+     - 87
+     - 474
+     - 29
+   * - ``u_bank_1.u_tag_ram``
+     - 74
+     - 46
+     - 86
+     - 87
+     - 40
+   * - ``u_bank_2.u_entry_ram``
+     - 41
+     - 20
+     - 81
+     - 449
+     - 34
+   * - ``u_bank_2.u_tag_ram``
+     - 49
+     - 27
+     - 77
+     - 101
+     - 27
+   * - ``u_bank_3.u_entry_ram``
+     - 76
+     - 39
+     - 50
+     - 431
+     - 51
+   * - ``u_bank_3.u_tag_ram``
+     - 51
+     - 31
+     - 109
+     - 50
+     - 42
+   * - ``u_park.u_park_high``
+     - 91
+     - 26
+     - 75
+     - 517
+     - 58
+   * - ``u_park.u_park_low``
+     - 103
+     - 37
+     - 138
+     - 266
+     - 58
+   * - ``u_seg_table.u_high``
+     - 65
+     - 34
+     - 38
+     - 589
+     - 27
+   * - ``u_seg_table.u_low``
+     - 66
+     - 35
+     - 38
+     - 535
+     - 22
+
+These figures come from the layout of run g1, which the grade's sign-off
+judged. They rest on the typical-only SRAM views and are estimates.
+
+Outline and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's outline came from the floorplan script on its own synthesis and
+is given under `Outline`_. The SLVT share is limited to 25% of cells, and the
+aim at freeze is at most 15%, so that a later ECO still has room. The grade
+used 8.7% at placement and 5.7% after routing (run g1).
 
 Sizes and margins
 -----------------
