@@ -35,3 +35,8 @@ s6,18fbc72 clean-checkout release 1.1 run: ECO,8,signoff,57171,62822,51.9,54,16.
 s6,18fbc72 clean-checkout release 1.1 run: vtu_miss16,16,signoff,67287,73362,51.9,54,30.4,0.0,10.3,,0,50007,s6.rst
 g1,vtu_miss16's patched RTL at 888 ps (trial of vtu_1125),16,place,67019,73344,52.0,53,40.1,0.0,-14.9,,,50016,g1.rst
 g2,dbd7278 whole sign-off of vtu_1125 with --record,16,signoff,67007,73344,52.0,54,31.1,0.0,9.2,,0,50016,g2.rst
+s7r,18fbc72 clean-checkout flows-only rebuild of release 1.1 (reference sums for s7),8,gds,57171,62822,51.9,54,,,,,,47470,s7.rst
+s7,d333511 clean-checkout release 1.2 run: frozen design,8,signoff,57171,62822,51.9,54,22.5,0.0,7.9,,0,47470,s7.rst
+s7,d333511 clean-checkout release 1.2 run: ECO,8,signoff,57171,62822,51.9,54,16.9,0.0,8.9,,0,47470,s7.rst
+s7,d333511 clean-checkout release 1.2 run: vtu_miss16,16,signoff,67287,73362,51.9,54,30.4,0.0,10.3,,0,50007,s7.rst
+s7,d333511 clean-checkout release 1.2 run: vtu_1125,16,signoff,67007,73344,52.0,54,31.1,0.0,9.2,,0,50016,s7.rst

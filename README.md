@@ -20,50 +20,54 @@ derivative keeps the arrangement on a die of 316.062 x 158.220 um
 
 ## Status
 
-Release 1.1 is commit 18fbc72 (tag `release-1.1`). Run s6 cloned it into an empty folder, with `build/` linked
-to an empty folder, and ran `make signoff SIGNOFF_ARGS=--release`, which rebuilt the three levels and signed
-each off with the release bars. The speed grade `vtu_1125` was signed off in run g2 at commit dbd7278, and it
-joins the release run of release 1.2:
+Release 1.2 is commit d333511 (tag `release-1.2`). Run s7 cloned it into an empty folder, with `build/` linked
+to an empty folder, and ran `make signoff SIGNOFF_ARGS=--release`, which rebuilt the four levels and signed
+each off with the release bars (`runs/s7.rst`):
 
 | Level | Sign-off | Run |
 |---|---|---|
-| Frozen design (`signoff/vtu.toml`) | SIGNOFF PASS, release, 29 checks | s6, commit 18fbc72 (first in s3, 5cdef57) |
-| Kit-update ECO (`signoff/vtu_eco.toml`) | SIGNOFF PASS, release, 30 checks | s6, commit 18fbc72 (first in s4, eadb64f) |
-| 16-entry derivative (`signoff/vtu_miss16.toml`) | SIGNOFF PASS, release, 30 checks | s6, commit 18fbc72 (first in d3, bc2568a) |
-| 1.125 GHz grade (`signoff/vtu_1125.toml`) | SIGNOFF PASS, 29 checks | g2, commit dbd7278 |
+| Frozen design (`signoff/vtu.toml`) | SIGNOFF PASS, release, 29 checks | s7, commit d333511 (first in s3, 5cdef57) |
+| Kit-update ECO (`signoff/vtu_eco.toml`) | SIGNOFF PASS, release, 30 checks | s7, commit d333511 (first in s4, eadb64f) |
+| 16-entry derivative (`signoff/vtu_miss16.toml`) | SIGNOFF PASS, release, 30 checks | s7, commit d333511 (first in d3, bc2568a) |
+| 1.125 GHz grade (`signoff/vtu_1125.toml`) | SIGNOFF PASS, release, 30 checks | s7, commit d333511 (first in g2, dbd7278) |
 
-Every own check of each level and the views' readback passed in s6, and the frozen and ECO'd DEF and netlists
-were byte for byte those of release 1.0 (run s5, commit 0364f29, tag `release-1.0`). Release 1.0's RTL files
-are unchanged since a879051. The derivative's build copies them into `build/vtu_miss16/rtl` and applies the
-patches in `patches/vtu_miss16`, which `make equiv-patch` proves equal to the released RTL at 8 entries. The
-grade's build applies the same patches and none of its own, and `make equiv-patch1125` proves its copy equal to
-the derivative's. Timing through the SRAMs and the macros' power rest on typical-only views, so those figures
+Every own check of each level and the views' readback passed in s7. The synthesized, placed and final
+databases of `vtu`, `vtu_eco` and `vtu_miss16` were byte for byte those of release 1.1 (commit 18fbc72, tag
+`release-1.1`, rebuilt from a clean checkout in run s7r), and the grade's were those it was signed off with in
+g2. `runs/s7.sha256` holds their SHA-256 sums; `cd build && sha256sum -c ../runs/s7.sha256` checks a build
+against them. Release 1.1 was signed off in run s6 and release 1.0 (commit 0364f29, tag `release-1.0`) in
+run s5.
+
+Release 1.0's RTL files are unchanged since a879051. The derivative's build copies them into
+`build/vtu_miss16/rtl` and applies the patches in `patches/vtu_miss16`, which `make equiv-patch` proves equal
+to the released RTL at 8 entries. The grade's build applies the same patches and none of its own, and
+`make equiv-patch1125` proves its copy equal to the derivative's. Timing through the SRAMs and the macros' power rest on typical-only views, so those figures
 are estimates. The runs are described in `runs/` (`runs.csv`, one record for each run that decided something).
 
 ## Targets and results
 
-| Target (the specification's) | Frozen design | ECO | vtu_miss16 | vtu_1125 | Run (s6 is commit 18fbc72, g2 is dbd7278) |
+| Target (the specification's) | Frozen design | ECO | vtu_miss16 | vtu_1125 | Run (s7 is commit d333511) |
 | --- | --- | --- | --- | --- | --- |
-| Clock 941 ps (vtu_1125: 888 ps), setup at SS with 5% OCV and 28 ps uncertainty | +22.5 ps (estimate) | +16.9 ps (estimate) | +30.4 ps (estimate) | +31.1 ps (estimate) | s6; g2 |
-| Hold at SS and FF, 8 ps uncertainty | +7.9 ps at FF, shift mode (estimate) | +8.9 ps at FF, shift mode (estimate) | +10.3 ps at FF (estimate) | +9.2 ps at FF (estimate) | s6; g2 |
-| Port budgets at 888 ps: outside 376, 424 and 471 ps, inside 484, 436 and 389 ps |  |  |  | met, worst port path +40.1 ps | g2, `sdc`, `slack` |
-| Four elements a cycle on hits, 4.25 G/s (vtu_1125: 4.5 G/s) | 4.00 elements a cycle, 4.25 G/s | the same | the same | 4.00 elements a cycle, 4.50 G/s | s6, g2, bench `workload` |
-| Hit latency at most 10 cycles | 8 cycles | the same | 8 cycles | 8 cycles | s6, g2, bench `workload` |
-| New page on every element at a = 2: bound `MISS_ENTRIES` / (14 + 2); at least 0.9 at 16 entries | 0.500 elements a cycle | the same | 0.953 | 0.953 | s6, g2, bench `full` |
-| Park writes one element a cycle | 0.991 | the same | 1.000 | 1.000 | s6, g2, bench `full` |
-| Static IR drop at most 3% per rail | 2.63% at 110.1 mW (estimate) | 2.63% at 110.2 mW (estimate) | 1.45% at 111.4 mW (estimate) | 1.17% at 118.2 mW (estimate) | s6; g2 |
-| SLVT at most 25% of cells (vtu_1125: aim 15% at freeze) | 3.1% | 3.1% | 5.8% | 5.7% (8.7% at placement) | s6, g2, own check |
-| Starting utilization 52% | 51.9% | outline unchanged | 51.9% | 52.0% | s6, g2, own check |
-| Placed cells: plan 63,000 (first estimate 50,000), ceiling 100,000; vtu_miss16 plan 72,000, ceiling 144,000; vtu_1125 plan 76,000, ceiling 152,000 | 62,822 before the tree, 66,504 after routing | 66,520 | 73,362 before the tree, 77,435 after routing | 73,344 before the tree, 77,849 after routing | s6, g2, own check |
-| Port registers within 30 ps of their mean arrival | 24.6 ps, insertion delay 297 ps |  | 17.8 ps, insertion delay 319 ps | 20.1 ps, insertion delay 314 ps | s6, g2, own check |
-| No banned cell on the updated kit | 16 `AOI221x1` (before the kit update) | 0 | 0 | 0 | s6, g2, own check |
-| Under 15% of instances added or changed |  | 0.05% (own check), 0.048% (goal) |  |  | s6 |
-| Outline, macros and pins unchanged |  | unchanged, no frozen cell moved |  |  | s6, `frozen` |
-| DRC, LVS, routing | no marker beyond a stock block's, LVS clean, 0 router markers | the same | the same | the same | s6, g2 |
-| Lines and branches covered 90% | 100% lines, 99.7% branches | the same | 100%, 99.7% | 100%, 99.7% | s6, g2 |
-| Mutants: 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | the same | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | s6, g2 |
-| Scan shift through all 16 chains | 14,987 flops shifted through | the same | 16,121 flops | 16,121 flops | s6, g2, own check |
-| Hand-off views read back, models within 5 ps of flat timing over the tables' edges and loads |  | 1.60 ps at SS, 1.28 ps at FF | 1.55 ps at SS, 0.77 ps at FF | 1.75 ps at SS, 0.68 ps at FF | s6, g2, own check |
+| Clock 941 ps (vtu_1125: 888 ps), setup at SS with 5% OCV and 28 ps uncertainty | +22.5 ps (estimate) | +16.9 ps (estimate) | +30.4 ps (estimate) | +31.1 ps (estimate) | s7 |
+| Hold at SS and FF, 8 ps uncertainty | +7.9 ps at FF, shift mode (estimate) | +8.9 ps at FF, shift mode (estimate) | +10.3 ps at FF (estimate) | +9.2 ps at FF (estimate) | s7 |
+| Port budgets at 888 ps: outside 376, 424 and 471 ps, inside 484, 436 and 389 ps |  |  |  | met, worst port path +40.1 ps | s7, `sdc`, `slack` |
+| Four elements a cycle on hits, 4.25 G/s (vtu_1125: 4.5 G/s) | 4.00 elements a cycle, 4.25 G/s | the same | the same | 4.00 elements a cycle, 4.50 G/s | s7, bench `workload` |
+| Hit latency at most 10 cycles | 8 cycles | the same | 8 cycles | 8 cycles | s7, bench `workload` |
+| New page on every element at a = 2: bound `MISS_ENTRIES` / (14 + 2); at least 0.9 at 16 entries | 0.500 elements a cycle | the same | 0.953 | 0.953 | s7, bench `full` |
+| Park writes one element a cycle | 0.991 | the same | 1.000 | 1.000 | s7, bench `full` |
+| Static IR drop at most 3% per rail | 2.63% at 110.1 mW (estimate) | 2.63% at 110.2 mW (estimate) | 1.45% at 111.4 mW (estimate) | 1.17% at 118.2 mW (estimate) | s7 |
+| SLVT at most 25% of cells (vtu_1125: aim 15% at freeze) | 3.1% | 3.1% | 5.8% | 5.7% (8.7% at placement in g1) | s7, own check |
+| Starting utilization 52% | 51.9% | outline unchanged | 51.9% | 52.0% | s7, own check |
+| Placed cells: plan 63,000 (first estimate 50,000), ceiling 100,000; vtu_miss16 plan 72,000, ceiling 144,000; vtu_1125 plan 76,000, ceiling 152,000 | 62,822 before the tree, 66,504 after routing | 66,520 | 73,362 before the tree, 77,435 after routing | 73,344 before the tree, 77,849 after routing | s7, own check |
+| Port registers within 30 ps of their mean arrival | 24.6 ps, insertion delay 297 ps |  | 17.8 ps, insertion delay 319 ps | 20.1 ps, insertion delay 314 ps | s7, own check |
+| No banned cell on the updated kit | 16 `AOI221x1` (before the kit update) | 0 | 0 | 0 | s7, own check |
+| Under 15% of instances added or changed |  | 0.05% (own check), 0.048% (goal) |  |  | s7 |
+| Outline, macros and pins unchanged |  | unchanged, no frozen cell moved |  |  | s7, `frozen` |
+| DRC, LVS, routing | no marker beyond a stock block's, LVS clean, 0 router markers | the same | the same | the same | s7 |
+| Lines and branches covered 90% | 100% lines, 99.7% branches | the same | 100%, 99.7% | 100%, 99.7% | s7 |
+| Mutants: 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | the same | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | s7 |
+| Scan shift through all 16 chains | 14,987 flops shifted through | the same | 16,121 flops | 16,121 flops | s7, own check |
+| Hand-off views read back, models within 5 ps of flat timing over the tables' edges and loads |  | 1.60 ps at SS, 1.28 ps at FF | 1.55 ps at SS, 0.77 ps at FF | 1.75 ps at SS, 0.68 ps at FF | s7, own check |
 
 The hold buffers on the shift paths were caused by chains that ignored the clock tree: run r18 orders them
 along the tree and takes cells after routing from 74,590 to 66,504 (`runs/r18.rst`). The SRAM clock leads and
@@ -76,8 +80,9 @@ Closed: the specification, interface, integration notes and release note (`doc/`
 two-state and four-state simulation at 8 and 16 entries), constraints for the functional and scan-shift modes,
 the flow to GDS, equivalence with the RTL, the own checks, the frozen design's sign-off, the kit-update ECO and
 its sign-off, the hand-off views with their readback, the derivative `vtu_miss16` with its sign-off, own
-checks and views (run s6), and the speed grade `vtu_1125` with its trial, RTL freeze, sign-off, own checks and
-views (runs g1 and g2).
+checks and views, the speed grade `vtu_1125` with its trial, RTL freeze, sign-off, own checks and views (runs
+g1 and g2), and release 1.2, all four levels rebuilt from a clean checkout and signed off with the release bars
+(run s7).
 
 Open (`signoff/pending` lists the first four with their figures; none of them fails a sign-off check):
 - The first estimate of about 50,000 placed cells was not met; the plan was corrected to 63,000 after trial
@@ -111,7 +116,9 @@ platform, ImageMagick's `convert` for the layout picture, and the tools listed i
 also says which tool runs each step.
 
 `make test` is the test command, and `.ci/run` installs what it needs and calls it. The three built levels run
-side by side, each through its flow to placement, and the grade's bench runs at 888 ps.
+side by side in three lanes, each through its flow to placement, and the grade's bench runs at 888 ps. CI took
+16.5 minutes on the whole machine (commit bd62b42) and 18 minutes on seven cores beside a release run (commit
+d333511); beside the sign-offs of run s7 it took 32 minutes.
 
 | Command | What it does |
 |---|---|
