@@ -28,11 +28,12 @@ into an empty folder and built its flows only (``make final layout-picture NUM_C
 ECO_THREADS=8`` and ``make final layout-picture LEVEL=vtu_miss16 NUM_CORES=8``, 12 minutes, status 0). The
 sums of release 1.1's own build lived outside the repository and were lost, so s7r made them again; its folder
 was not kept. s7's synthesized netlist, placed DEF, and final DEF and netlist of ``vtu``, the ECO's final DEF
-and netlist, and the same four files of ``vtu_miss16`` had s7r's SHA-256 sums, and s7r's layout picture of
-``vtu`` was s7's byte for byte. ``runs/s7.sha256`` is generated: ``sha256sum`` wrote it in s7's ``build/``
-over those ten files and the grade's four, and ``cd build && sha256sum -c ../runs/s7.sha256`` checks a later
-build against it. The grade's four files are those of its sign-off g2 (commit dbd7278): the ``record`` check
-passed, and its figures below equal g2's. All four committed layout pictures were made again byte for byte.
+and netlist, and the same four files of ``vtu_miss16`` had s7r's SHA-256 sums. The grade's four files had the
+sums of the earlier attempt at the same commit. Against its sign-off g2 (commit dbd7278), which kept no sums,
+the ``record`` check passed and the figures below equal g2's. ``runs/s7.sha256`` is generated: ``sha256sum``
+wrote it in s7's ``build/`` over those fourteen files, and ``cd build && sha256sum -c ../runs/s7.sha256``
+checks a later build against it. s7 wrote the three committed layout pictures (``vtu``, ``vtu_miss16`` and
+``vtu_1125``) again, and each was byte for byte the committed one.
 
 Own checks and views
 --------------------

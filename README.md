@@ -33,8 +33,8 @@ each off with the release bars (`runs/s7.rst`):
 
 Every own check of each level and the views' readback passed in s7. The synthesized, placed and final
 databases of `vtu`, `vtu_eco` and `vtu_miss16` were byte for byte those of release 1.1 (commit 18fbc72, tag
-`release-1.1`, rebuilt from a clean checkout in run s7r), and the grade's were those it was signed off with in
-g2. `runs/s7.sha256` holds their SHA-256 sums; `cd build && sha256sum -c ../runs/s7.sha256` checks a build
+`release-1.1`, rebuilt from a clean checkout in run s7r), and the grade's figures equalled those of its
+first sign-off, g2. `runs/s7.sha256` holds their SHA-256 sums; `cd build && sha256sum -c ../runs/s7.sha256` checks a build
 against them. Release 1.1 was signed off in run s6 and release 1.0 (commit 0364f29, tag `release-1.0`) in
 run s5.
 
