@@ -118,7 +118,8 @@ also says which tool runs each step.
 `make test` is the test command, and `.ci/run` installs what it needs and calls it. The three built levels run
 side by side in three lanes, each through its flow to placement, and the grade's bench runs at 888 ps. CI took
 16.5 minutes on the whole machine (commit bd62b42) and 18 minutes on seven cores beside a release run (commit
-d333511); beside the sign-offs of run s7 it took 32 minutes.
+d333511). On the machine of run s7, which is slower, it took 32 minutes on seven cores beside s7's sign-offs
+(commit d333511) and 19.8 minutes on the whole machine (commit bcc9f2f).
 
 | Command | What it does |
 |---|---|
