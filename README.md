@@ -46,7 +46,7 @@ are estimates. The runs are described in `runs/` (`runs.csv`, one record for eac
 
 ## Targets and results
 
-| Target (the specification's) | Frozen design | ECO | vtu_miss16 | vtu_1125 | Run (s7 is commit d333511) |
+| Target (the specification's) | Frozen design | ECO | vtu_miss16 | vtu_1125 | Run (s7 is commit d333511, g1 is c5598d3) |
 | --- | --- | --- | --- | --- | --- |
 | Clock 941 ps (vtu_1125: 888 ps), setup at SS with 5% OCV and 28 ps uncertainty | +22.5 ps (estimate) | +16.9 ps (estimate) | +30.4 ps (estimate) | +31.1 ps (estimate) | s7 |
 | Hold at SS and FF, 8 ps uncertainty | +7.9 ps at FF, shift mode (estimate) | +8.9 ps at FF, shift mode (estimate) | +10.3 ps at FF (estimate) | +9.2 ps at FF (estimate) | s7 |
@@ -56,7 +56,7 @@ are estimates. The runs are described in `runs/` (`runs.csv`, one record for eac
 | New page on every element at a = 2: bound `MISS_ENTRIES` / (14 + 2); at least 0.9 at 16 entries | 0.500 elements a cycle | the same | 0.953 | 0.953 | s7, bench `full` |
 | Park writes one element a cycle | 0.991 | the same | 1.000 | 1.000 | s7, bench `full` |
 | Static IR drop at most 3% per rail | 2.63% at 110.1 mW (estimate) | 2.63% at 110.2 mW (estimate) | 1.45% at 111.4 mW (estimate) | 1.17% at 118.2 mW (estimate) | s7 |
-| SLVT at most 25% of cells (vtu_1125: aim 15% at freeze) | 3.1% | 3.1% | 5.8% | 5.7% (8.7% at placement in g1) | s7, own check |
+| SLVT at most 25% of cells (vtu_1125: aim 15% at freeze) | 3.1% | 3.1% | 5.8% | 5.7% (8.7% at placement in g1) | s7, g1, own check |
 | Starting utilization 52% | 51.9% | outline unchanged | 51.9% | 52.0% | s7, own check |
 | Placed cells: plan 63,000 (first estimate 50,000), ceiling 100,000; vtu_miss16 plan 72,000, ceiling 144,000; vtu_1125 plan 76,000, ceiling 152,000 | 62,822 before the tree, 66,504 after routing | 66,520 | 73,362 before the tree, 77,435 after routing | 73,344 before the tree, 77,849 after routing | s7, own check |
 | Port registers within 30 ps of their mean arrival | 24.6 ps, insertion delay 297 ps |  | 17.8 ps, insertion delay 319 ps | 20.1 ps, insertion delay 314 ps | s7, own check |
