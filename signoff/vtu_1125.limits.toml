@@ -106,3 +106,8 @@ max = 10
 [[goal]]
 figure = "bench_miss_elements_per_cycle"
 min = 0.9
+
+# outline frozen with the grade's RTL: the 2:1 die that 52% starting utilization gives (316.116 x 158.220 um)
+[[goal]]
+figure = "die_area_um2"
+max = 50016
