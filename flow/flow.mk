@@ -21,10 +21,16 @@ SYNTH_KIT_FILES :=
 else
 FLOW_BUILD := $(VTU_ROOT)/build/$(LEVEL)/flow
 FLOW_CONFIG := $(VTU_ROOT)/flow/$(LEVEL).mk
-RTL_DIR := $(VTU_ROOT)/build/$(LEVEL)/rtl
+RTL_DIR := $(VTU_ROOT)/build/$(SOURCE_LEVEL)/rtl
 override MISS_ENTRIES := $(shell sed -n 's/^export MISS_ENTRIES = //p' $(FLOW_CONFIG))
 SYNTH_KIT_FILES := $(addprefix $(VTU_ROOT)/build/eco/kit/,banned_cells.txt setRC.tcl)
 endif
+# A level on another level's outline takes that level's synthesized netlist.
+NETLIST_SOURCE := $(if $(filter-out $(LEVEL),$(SOURCE_LEVEL)),$(VTU_ROOT)/build/$(SOURCE_LEVEL)/flow/synth)
+# Scripts of the floorplan stage that a level adds in its settings, in hooks that the others leave unset, and
+# the make variables that choose them
+FLOORPLAN_LEVEL_SCRIPTS_vtu_1125_compact := miss_region.tcl
+FLOORPLAN_LEVEL_WORDS_vtu_1125_compact = MISS_REGION=$(or $(MISS_REGION),off)
 STAMPS := $(FLOW_BUILD)/stamps
 RESULTS := $(FLOW_BUILD)/orfs/results/asap7/vtu/base
 REPORTS := $(FLOW_BUILD)/orfs/reports/asap7/vtu/base
@@ -37,9 +43,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG)
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: synth floorplan freeze-outline place trial-report cts route eco final picture layout-picture signoff-run check-floorplan \
+.PHONY: synth synth-netlist floorplan freeze-outline place trial-report cts route eco final picture layout-picture signoff-run check-floorplan \
   check-floorplan-case FORCE
 synth: $(FLOW_BUILD)/1_synth.def
+synth-netlist: $(FLOW_BUILD)/synth/vtu.v
 floorplan: $(FLOW_BUILD)/2_floorplan.def
 place: $(FLOW_BUILD)/3_place.def
 cts: $(FLOW_BUILD)/4_cts.def
@@ -64,7 +71,7 @@ endef
 # place of the kit's own.
 LEVEL_PLATFORM := $(VTU_ROOT)/build/$(LEVEL)/platform
 $(LEVEL_PLATFORM)/setRC.tcl: $(VTU_ROOT)/build/eco/kit/kit_update.txt
-	rm -rf $(LEVEL_PLATFORM)
+	rm -rf $(LEVEL_PLATFORM) && mkdir -p $(dir $(LEVEL_PLATFORM))
 	cp -rs $(FLOW_HOME)/platforms/asap7 $(LEVEL_PLATFORM)
 	rm $(LEVEL_PLATFORM)/setRC.tcl $(LEVEL_PLATFORM)/rcx_patterns.rules
 	cp $(VTU_ROOT)/build/eco/kit/rcx_patterns.rules $(VTU_ROOT)/build/eco/kit/setRC.tcl $(LEVEL_PLATFORM)/
@@ -84,12 +91,26 @@ $(FLOW_FUNC_SDC): FORCE
 endif
 
 # A derivative's RTL copy and its platform are made first.
+ifeq ($(NETLIST_SOURCE),)
 $(STAMPS)/netlist.sum: $(if $(SYNTH_KIT_FILES),derivative-rtl $(LEVEL_PLATFORM)/setRC.tcl) $(filter $(FLOW_BUILD)/%,$(FLOW_FUNC_SDC)) FORCE
 	$(call content_stamp,$@,$(RTL_FILES) $(VTU_ROOT)/tools/synth.tcl $(FUNC_SDC_FILES) $(SYNTH_KIT_FILES),MISS_ENTRIES=$(MISS_ENTRIES) $(TOOL_VERSIONS))
 
 $(FLOW_BUILD)/synth/vtu.v: $(STAMPS)/netlist.sum
 	$(call synthesize,$(FLOW_BUILD)/synth,$(RTL_DIR),$(FLOW_FUNC_SDC),$(SYNTH_KIT_FILES))
 	cp $@ $(FLOW_BUILD)/vtu.synth.v
+else
+# A level on another level's outline has its source level synthesize, and copies the netlist with the synthesis
+# folder, whose stages the equivalence proof reads.
+$(STAMPS)/netlist.sum: $(LEVEL_PLATFORM)/setRC.tcl $(filter $(FLOW_BUILD)/%,$(FLOW_FUNC_SDC)) FORCE
+	$(MAKE) --no-print-directory -C $(VTU_ROOT) LEVEL=$(SOURCE_LEVEL) NUM_CORES=$(NUM_CORES) synth-netlist
+	$(call content_stamp,$@,$(NETLIST_SOURCE)/vtu.v,)
+
+$(FLOW_BUILD)/synth/vtu.v: $(STAMPS)/netlist.sum
+	rm -rf $(FLOW_BUILD)/synth && mkdir -p $(FLOW_BUILD)
+	cp -r $(NETLIST_SOURCE) $(FLOW_BUILD)/synth
+	@echo "synthesis: $(LEVEL) takes the netlist of $(SOURCE_LEVEL)"
+	cp $@ $(FLOW_BUILD)/vtu.synth.v
+endif
 
 $(STAMPS)/synth.sum: $(FLOW_BUILD)/synth/vtu.v FORCE
 	$(call content_stamp,$@,$< $(FUNC_SDC_FILES) $(sort $(VTU_ROOT)/flow/config.mk $(FLOW_CONFIG)) $(FLOW_OUTLINE),$(TOOL_VERSIONS))
@@ -100,7 +121,8 @@ $(FLOW_BUILD)/1_synth.def: $(STAMPS)/synth.sum
 
 # Floorplan, macros, pins, scan swap and power grid
 $(STAMPS)/floorplan.sum: $(FLOW_BUILD)/1_synth.def FORCE
-	$(call content_stamp,$@,$(STAMPS)/synth.sum $(addprefix $(VTU_ROOT)/flow/,floorplan.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl check_grid.tcl),)
+	$(call content_stamp,$@,$(STAMPS)/synth.sum $(addprefix $(VTU_ROOT)/flow/,floorplan.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl check_grid.tcl \
+	  $(FLOORPLAN_LEVEL_SCRIPTS_$(LEVEL))),$(FLOORPLAN_LEVEL_WORDS_$(LEVEL)))
 
 $(FLOW_BUILD)/2_floorplan.def: $(STAMPS)/floorplan.sum
 	$(ORFS) do-floorplan
@@ -223,12 +245,13 @@ CHECK_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_2
   fakeregfile_128x64.lef)
 check-floorplan: $(FLOW_BUILD)/3_place.def
 	python3 $(VTU_ROOT)/flow/check_floorplan.py --config $(FLOW_CONFIG) \
-	  --floorplan $(FLOW_BUILD)/2_floorplan.def --placed $< --lef $(CHECK_LEFS)
+	  --floorplan $(FLOW_BUILD)/2_floorplan.def --placed $< --lef $(CHECK_LEFS) --utilization $(START_UTILIZATION_CHECK)
 
 # Show the check failing on a bad floorplan
 BAD_FLOORPLAN := $(VTU_ROOT)/tests/cases/floorplan_bad
 check-floorplan-case:
 	@if python3 $(VTU_ROOT)/flow/check_floorplan.py --config $(BAD_FLOORPLAN)/settings.mk \
-	  --floorplan $(BAD_FLOORPLAN)/layout.def --placed $(BAD_FLOORPLAN)/layout.def --lef $(CHECK_LEFS); then \
+	  --floorplan $(BAD_FLOORPLAN)/layout.def --placed $(BAD_FLOORPLAN)/layout.def --lef $(CHECK_LEFS) \
+	  --utilization $(START_UTILIZATION_CHECK); then \
 	  echo "check-floorplan-case: the check passed a bad floorplan"; exit 1; \
 	else echo "check-floorplan-case: the check failed on the bad floorplan, as it must"; fi

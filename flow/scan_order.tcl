@@ -61,8 +61,8 @@ foreach unit $units {
 }
 
 # Find the current chains
-# Each chain keeps its scan pins and its clock. Its head is the net after any port buffer, its tail the pin that
-# drives the scan output through any port buffer.
+# Each chain keeps its scan pins and its clock. Its head is the net after any port buffer or delay cell that
+# repair put on the scan input, its tail the pin that drives the scan output through any port buffer.
 set chain_count $::env(SCAN_CHAINS)
 set heads {}
 set tails {}
@@ -74,7 +74,7 @@ for {set c 0} {$c < $chain_count} {incr c} {
     set buffers {}
     foreach iterm [$net getITerms] {
       if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} { set si $iterm }
-      if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} { lappend buffers $iterm }
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { lappend buffers $iterm }
     }
     if {$si ne "" || [llength $buffers] != 1} break
     set net [[[lindex $buffers 0] getInst] findITerm Y]
