@@ -25,14 +25,17 @@ CHECK_DESIGN := $(CHECKS_ROOT)/designs/$(LEVEL).json
 CHECK_SET_RC := $(CHECKS_ROOT)/build/eco/kit/setRC.tcl
 endif
 CHECK_LIMITS := $(CHECKS_ROOT)/signoff/$(LEVEL).limits.toml
+CHECK_FLOW_CONFIG := $(CHECKS_ROOT)/flow/$(if $(filter vtu,$(LEVEL)),config,$(LEVEL)).mk
 
 # Planned placed cells
 # The first estimate of vtu was 50,000. Trial synthesis at the smallest miss table gave about 63,000, and the
 # plan was corrected to that. vtu_miss16 adds what the step to 16 entries took in the trial runs, and vtu_1125
-# about 3% on vtu_miss16's placed cells for upsizing and register slices.
+# about 3% on vtu_miss16's placed cells for upsizing and register slices. The compact outline places the grade's
+# netlist, and its plan is what the grade placed, about 73,300.
 PLANNED_CELLS_vtu := 63000
 PLANNED_CELLS_vtu_miss16 := 72000
 PLANNED_CELLS_vtu_1125 := 76000
+PLANNED_CELLS_vtu_1125_compact := 73300
 CHECK_PLANNED_CELLS = $(or $(PLANNED_CELLS_$(LEVEL)),$(error no planned cell count for LEVEL=$(LEVEL)))
 
 CASES := $(CHECKS_ROOT)/tests/cases
@@ -51,7 +54,7 @@ SCAN_ODB ?= $(lastword $(wildcard $(addprefix $(CHECKS_FLOW)/,3_place.odb 4_cts.
 .PHONY: checks checks-cases check-place check-place-case check-utilization check-utilization-case check-slvt \
   check-slvt-case check-cells check-cells-case check-scan check-scan-case check-reset-state \
   check-reset-state-case check-port-clock check-port-clock-case check-tag-page-size check-tag-page-size-case \
-  check-miss-entries-case
+  check-miss-entries-case check-utilization-outline-case check-floorplan-outline-case
 
 checks: check-place check-utilization check-slvt check-cells check-scan check-reset-state check-tag-page-size
 checks-cases: check-place-case check-utilization-case check-slvt-case check-cells-case check-scan-case \
@@ -92,11 +95,37 @@ check-place-case:
 
 # Start utilization
 check-utilization:
-	python3 $(CHECKS_ROOT)/checks/start_utilization.py $(CHECKS_FLOW)/2_floorplan.def --lef $(CHECK_CELL_LEFS)
+	python3 $(CHECKS_ROOT)/checks/start_utilization.py $(CHECKS_FLOW)/2_floorplan.def --lef $(CHECK_CELL_LEFS) \
+	  --target $(START_UTILIZATION_CHECK)
 
 check-utilization-case:
 	$(call expect_failure,check-utilization-case,python3 $(CHECKS_ROOT)/checks/start_utilization.py \
-	  $(CASES)/utilization_bad/floorplan.def --lef $(CHECK_CELL_LEFS))
+	  $(CASES)/utilization_bad/floorplan.def --lef $(CHECK_CELL_LEFS) --target $(START_UTILIZATION_CHECK))
+
+# A level with a start-utilization floor of its own: its floorplan on the grade's pinned outline, at 52%, must
+# fail its start-utilization and floorplan checks.
+OUTLINE_CASE_DEF := $(CHECKS_BUILD)/cases/grade_outline.def
+$(OUTLINE_CASE_DEF): $(CHECKS_FLOW)/2_floorplan.def $(CHECKS_ROOT)/flow/vtu_1125_outline.mk \
+  $(CASES)/utilization_outline/grade_outline.py
+	@mkdir -p $(@D)
+	python3 $(CASES)/utilization_outline/grade_outline.py $< $(CHECKS_ROOT)/flow/vtu_1125_outline.mk $@
+
+check-utilization-outline-case: $(OUTLINE_CASE_DEF)
+	$(call expect_failure,check-utilization-outline-case,python3 $(CHECKS_ROOT)/checks/start_utilization.py \
+	  $(OUTLINE_CASE_DEF) --lef $(CHECK_CELL_LEFS) --target $(START_UTILIZATION_CHECK))
+
+check-floorplan-outline-case: $(OUTLINE_CASE_DEF)
+	@sed 's/^export START_UTILIZATION = .*/export START_UTILIZATION = 52/' $(CHECK_FLOW_CONFIG) >$(CHECKS_BUILD)/cases/grade_outline.mk
+	@cp $(CHECKS_ROOT)/flow/config.mk $(CHECKS_BUILD)/cases/config.mk
+	@if python3 $(CHECKS_ROOT)/flow/check_floorplan.py --config $(CHECKS_BUILD)/cases/grade_outline.mk \
+	  --floorplan $(OUTLINE_CASE_DEF) --placed $(CHECKS_FLOW)/3_place.def --lef $(CHECK_CELL_LEFS) \
+	  --utilization $(START_UTILIZATION_CHECK) >$(CHECKS_BUILD)/cases/check-floorplan-outline-case.log 2>&1; then \
+	  echo "FAIL check-floorplan-outline-case: the check passed the grade's outline"; exit 1; \
+	elif grep -q '^check: FAIL start utilization' $(CHECKS_BUILD)/cases/check-floorplan-outline-case.log; then \
+	  grep '^check: FAIL' $(CHECKS_BUILD)/cases/check-floorplan-outline-case.log; \
+	  echo "PASS check-floorplan-outline-case: the check failed on the grade's outline, as it must"; \
+	else tail -20 $(CHECKS_BUILD)/cases/check-floorplan-outline-case.log; \
+	  echo "FAIL check-floorplan-outline-case: the check missed the start utilization"; exit 1; fi
 
 # SLVT share
 check-slvt:

@@ -6,13 +6,16 @@ import sys
 
 from layout_file import MACRO, read_components, read_sizes, standard_cells
 
-TARGET_PCT = 52.0
 TOLERANCE_PCT = 1.0
 
 parser = argparse.ArgumentParser()
 parser.add_argument("floorplan", help="DEF of the floorplan, before placement")
 parser.add_argument("--lef", nargs="+", required=True)
+parser.add_argument("--target", type=float, default=52.0, help="the level's start utilization in percent")
+parser.add_argument("--at-least", action="store_true",
+                    help="the target is a floor: pass from the target to one point above it")
 args = parser.parse_args()
+TARGET_PCT = args.target
 
 sizes = read_sizes(args.lef)
 die, rows, components = read_components(args.floorplan)
@@ -39,7 +42,14 @@ utilization = 100.0 * (cell_area + macro_area) / core_area
 print(f"standard cells {cell_area:.1f} um2, macros {macro_area:.1f} um2")
 
 # Compare with the target
-verdict = "PASS" if abs(utilization - TARGET_PCT) <= TOLERANCE_PCT else "FAIL"
-print(f"{verdict} start utilization {utilization:.1f}%, the specification's {TARGET_PCT:g}% "
-      f"with {TOLERANCE_PCT:g} point of tolerance")
+# A level whose target is a floor passes from the target up to one point above it; the others pass within one
+# point either side of it.
+if args.at_least:
+    verdict = "PASS" if TARGET_PCT <= utilization <= TARGET_PCT + TOLERANCE_PCT else "FAIL"
+    print(f"{verdict} start utilization {utilization:.2f}%, the level's at least {TARGET_PCT:g}%, "
+          f"with {TOLERANCE_PCT:g} point of tolerance above it")
+else:
+    verdict = "PASS" if abs(utilization - TARGET_PCT) <= TOLERANCE_PCT else "FAIL"
+    print(f"{verdict} start utilization {utilization:.1f}%, the specification's {TARGET_PCT:g}% "
+          f"with {TOLERANCE_PCT:g} point of tolerance")
 sys.exit(verdict != "PASS")

@@ -8,7 +8,10 @@ import sys
 from collections import defaultdict
 
 # Targets
+# The start utilization is the level's own (--utilization, 52% unless given); a floor (--at-least) passes up to
+# the tolerance above it.
 START_UTILIZATION = 52.0
+UTILIZATION_AT_LEAST = False
 UTILIZATION_TOLERANCE = 1.0
 DIE_ASPECT = 2.0
 NORTH_BAND_UM = 44.0
@@ -183,12 +186,23 @@ def check_outline(floorplan, cells, settings):
     core = floorplan_core(floorplan, cells)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * (cell_area + macro_area) / core_area
-    if abs(utilization - START_UTILIZATION) > UTILIZATION_TOLERANCE:
-        fail(f"start utilization {utilization:.1f}%, target {START_UTILIZATION}%")
+    if UTILIZATION_AT_LEAST:
+        missed = not START_UTILIZATION <= utilization <= START_UTILIZATION + UTILIZATION_TOLERANCE
+        target = f"at least {START_UTILIZATION:g}%"
     else:
-        passed(f"start utilization {utilization:.1f}% ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros, core {core_area:.0f} um2)")
-    if settings.get("START_UTILIZATION") != f"{START_UTILIZATION:g}":
-        fail(f"START_UTILIZATION is {settings.get('START_UTILIZATION')}, target {START_UTILIZATION:g}")
+        missed = abs(utilization - START_UTILIZATION) > UTILIZATION_TOLERANCE
+        target = f"{START_UTILIZATION:g}%"
+    if missed:
+        fail(f"start utilization {utilization:.2f}%, target {target}")
+    else:
+        passed(f"start utilization {utilization:.2f}%, target {target} ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros, core {core_area:.0f} um2)")
+    setting = settings.get("START_UTILIZATION")
+    try:
+        value = float(setting)
+    except (TypeError, ValueError):
+        value = None
+    if value is None or (value < START_UTILIZATION if UTILIZATION_AT_LEAST else setting != f"{START_UTILIZATION:g}"):
+        fail(f"START_UTILIZATION is {setting}, target {target}")
     return core
 
 
@@ -511,12 +525,18 @@ def check_layers(settings):
 
 
 def main():
+    global START_UTILIZATION, UTILIZATION_AT_LEAST
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--utilization", type=float, default=START_UTILIZATION,
+                        help="the level's start utilization in percent")
+    parser.add_argument("--at-least", action="store_true", help="the start utilization is a floor")
     args = parser.parse_args()
+    START_UTILIZATION = args.utilization
+    UTILIZATION_AT_LEAST = args.at_least
 
     settings = read_settings(args.config)
     cells = read_lefs(args.lef)
