@@ -17,44 +17,69 @@ THREADS ?= 8
 -include handoff/views.mk
 -include patches/patches.mk
 
-.PHONY: help test test-vtu test-vtu_miss16 test-vtu_1125 bench early signoff
+.PHONY: help test test-vtu test-vtu_miss16 test-vtu_1125 test-vtu_1125_compact bench early signoff signoff-frozen \
+  signoff-miss16 signoff-grade
 
 help:
-	@echo "make test      checks that CI runs on both levels (lock, design, bench, flow to placement, equivalence,"
-	@echo "               early sign-off, kit update, the derivative's patch)"
+	@echo "make test      checks that CI runs on every level (lock, design, bench, flow to placement, equivalence,"
+	@echo "               early sign-off, kit update, the derivatives' patches)"
 	@echo "make bench     the testbench runs through the sign-off command"
 	@echo "make model     the protocol models"
-	@echo "make final     a level to GDS; LEVEL=vtu (release 1.0, the default), vtu_miss16 or vtu_1125"
+	@echo "make final     a level to GDS; LEVEL=vtu (release 1.0, the default), vtu_miss16, vtu_1125 or"
+	@echo "               vtu_1125_compact"
 	@echo "make views     hand-off views of a level; make check-views reads them back"
 	@echo "make eco-all   the kit-update ECO of build/flow into build/eco, with timing before and after"
 	@echo "make signoff   every level from a clean checkout to GDS, the sign-offs, the own checks and the views"
 
 # Every level to GDS, the sign-offs, the own checks and the hand-off views
-# The frozen design is built and signed off first, then the kit-update ECO on its database, then the 16-entry
-# derivative on the updated kit, then its 1.125 GHz grade. Every part runs even when one fails, so that one run
-# reports every miss. SIGNOFF_ARGS=--release applies the release bars.
+# Three chains run side by side, since no chain needs another's database: the frozen design and the kit-update ECO
+# on its database; the 16-entry derivative on the updated kit; and its 1.125 GHz grade, then the grade's compact
+# outline, which places the grade's netlist. The derived kit files, the derivatives' RTL copies and the cell models
+# are made first. Each chain runs every part even when one fails, so that one run reports every miss.
+# SIGNOFF_ARGS=--release applies the release bars. The flows keep THREADS (8), the count at which the released
+# levels were built, so that they rebuild byte for byte; each sign-off runs on SIGNOFF_THREADS.
+SIGNOFF_THREADS ?= 5
 ECO_CHECK_LAYOUT = CHECK_LAYOUT=$(BUILD)/eco/6_final.def SCAN_ODB=$(abspath $(BUILD)/eco/6_final.odb)
 MISS16 = LEVEL=vtu_miss16
 MISS16_FINAL = ECO_FINAL_DEF=$(abspath $(BUILD)/vtu_miss16/flow/6_final.def)
 GRADE = LEVEL=vtu_1125
 GRADE_FINAL = ECO_FINAL_DEF=$(abspath $(BUILD)/vtu_1125/flow/6_final.def)
+COMPACT = LEVEL=vtu_1125_compact
+COMPACT_FINAL = ECO_FINAL_DEF=$(abspath $(BUILD)/vtu_1125_compact/flow/6_final.def)
+SIGNOFF_RUN = signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 signoff:
-	$(MAKE) final layout-picture NUM_CORES=$(THREADS)
+	$(MAKE) kit-update derivative-rtl $(CELL_MODELS)/done
+	$(MAKE) -j3 signoff-frozen signoff-miss16 signoff-grade
+
+signoff-frozen:
 	status=0; \
-	signoff run signoff/vtu.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/vtu || status=1; \
+	$(MAKE) final layout-picture NUM_CORES=$(THREADS) || status=1; \
+	$(SIGNOFF_RUN) signoff/vtu.toml --out $(BUILD)/signoff/vtu || status=1; \
 	$(MAKE) -k checks check-port-clock || status=1; \
 	$(MAKE) eco-all ECO_THREADS=$(THREADS) || status=1; \
-	signoff run signoff/vtu_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/vtu_eco || status=1; \
+	$(SIGNOFF_RUN) signoff/vtu_eco.toml --out $(BUILD)/signoff/vtu_eco || status=1; \
 	$(MAKE) -k check-banned check-eco-share check-slvt check-scan $(ECO_CHECK_LAYOUT) || status=1; \
 	$(MAKE) views check-views || status=1; \
+	exit $$status
+
+signoff-miss16:
+	status=0; \
 	$(MAKE) final layout-picture $(MISS16) NUM_CORES=$(THREADS) || status=1; \
-	signoff run signoff/vtu_miss16.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/vtu_miss16 || status=1; \
+	$(SIGNOFF_RUN) signoff/vtu_miss16.toml --out $(BUILD)/signoff/vtu_miss16 || status=1; \
 	$(MAKE) -k checks check-port-clock check-banned $(MISS16) $(MISS16_FINAL) || status=1; \
 	$(MAKE) views check-views $(MISS16) || status=1; \
+	exit $$status
+
+signoff-grade:
+	status=0; \
 	$(MAKE) final layout-picture $(GRADE) NUM_CORES=$(THREADS) || status=1; \
-	signoff run signoff/vtu_1125.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/vtu_1125 || status=1; \
+	$(SIGNOFF_RUN) signoff/vtu_1125.toml --out $(BUILD)/signoff/vtu_1125 || status=1; \
 	$(MAKE) -k checks check-port-clock check-banned $(GRADE) $(GRADE_FINAL) || status=1; \
 	$(MAKE) views check-views $(GRADE) || status=1; \
+	$(MAKE) final layout-picture $(COMPACT) NUM_CORES=$(THREADS) || status=1; \
+	$(SIGNOFF_RUN) signoff/vtu_1125_compact.toml --out $(BUILD)/signoff/vtu_1125_compact || status=1; \
+	$(MAKE) -k checks check-port-clock check-banned $(COMPACT) $(COMPACT_FINAL) || status=1; \
+	$(MAKE) views check-views $(COMPACT) || status=1; \
 	exit $$status
 
 # Run the testbench through the sign-off command
@@ -63,11 +88,13 @@ bench:
 
 # Checks that CI runs on every landing
 # The levels run side by side, each in order and stopping at its first failure. What they share, the derived
-# kit files, the derivatives' RTL copies and the cell models, is made first. The speed grade's RTL is that of
-# vtu_miss16, so its coverage and mutants are left to its whole sign-off.
+# kit files, the derivatives' RTL copies, the cell models and the grade's netlist, which the compact outline
+# places too, is made first. The speed grade's RTL is that of vtu_miss16, so its coverage and mutants are left to
+# its whole sign-off. The compact outline has the grade's RTL, so its bench is the grade's.
 test:
 	$(MAKE) kit-update derivative-rtl $(CELL_MODELS)/done
-	$(MAKE) -j3 --output-sync=recurse test-vtu test-vtu_miss16 test-vtu_1125
+	$(MAKE) synth-netlist $(GRADE) NUM_CORES=8
+	$(MAKE) -j4 --output-sync=recurse test-vtu test-vtu_miss16 test-vtu_1125 test-vtu_1125_compact
 
 test-vtu:
 	signoff run signoff/vtu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j 6
@@ -101,3 +128,12 @@ test-vtu_1125:
 	signoff run signoff/vtu_1125.toml --early $(BUILD)/vtu_1125/flow/3_place.def --out $(BUILD)/signoff/early_1125
 	$(MAKE) check-floorplan check-reset-state check-tag-page-size check-utilization check-slvt check-cells check-scan \
 	  $(GRADE)
+
+test-vtu_1125_compact:
+	$(MAKE) place $(COMPACT) NUM_CORES=3
+	$(MAKE) check-place $(COMPACT)
+	$(MAKE) equiv $(COMPACT) EQUIV_THREADS=2
+	signoff run signoff/vtu_1125_compact.toml --early $(BUILD)/vtu_1125_compact/flow/3_place.def \
+	  --out $(BUILD)/signoff/early_1125_compact
+	$(MAKE) check-floorplan check-utilization check-slvt check-cells check-scan $(COMPACT)
+	$(MAKE) check-utilization-outline-case check-floorplan-outline-case $(COMPACT)
