@@ -10,14 +10,15 @@ EQUIV_BUDGET ?= 1800
 EQUIV_THREADS ?= 4
 
 # Level
-# A derivative is proved against its patched RTL copy, at its own miss table size.
+# A derivative is proved against its patched RTL copy, at its own miss table size, and a level on another
+# level's outline against that level's copy.
 ifeq ($(or $(LEVEL),vtu),vtu)
 EQUIV_FLOW := $(EQUIV_ROOT)/build/flow
 EQUIV_RTL_DIR := $(EQUIV_ROOT)/rtl
 EQUIV_BUILD ?= $(EQUIV_ROOT)/build/checks/equiv
 else
 EQUIV_FLOW := $(EQUIV_ROOT)/build/$(LEVEL)/flow
-EQUIV_RTL_DIR := $(EQUIV_ROOT)/build/$(LEVEL)/rtl
+EQUIV_RTL_DIR := $(EQUIV_ROOT)/build/$(or $(SOURCE_LEVEL),$(LEVEL))/rtl
 EQUIV_BUILD ?= $(EQUIV_ROOT)/build/$(LEVEL)/checks/equiv
 endif
 EQUIV_ODB ?= $(EQUIV_FLOW)/3_place.odb
