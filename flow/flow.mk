@@ -30,7 +30,8 @@ NETLIST_SOURCE := $(if $(filter-out $(LEVEL),$(SOURCE_LEVEL)),$(VTU_ROOT)/build/
 # Scripts of the floorplan stage that a level adds in its settings, in hooks that the others leave unset, and
 # the make variables that choose them
 FLOORPLAN_LEVEL_SCRIPTS_vtu_1125_compact := miss_region.tcl
-FLOORPLAN_LEVEL_WORDS_vtu_1125_compact = MISS_REGION=$(or $(MISS_REGION),off)
+FLOORPLAN_LEVEL_WORDS_vtu_1125_compact = MISS_REGION=$(or $(MISS_REGION),off) $(if $(filter-out off,$(MISS_REGION)),\
+  $(foreach setting,DENSITY GROWTH AREA CELLS,MISS_REGION_$(setting)=$(MISS_REGION_$(setting))))
 STAMPS := $(FLOW_BUILD)/stamps
 RESULTS := $(FLOW_BUILD)/orfs/results/asap7/vtu/base
 REPORTS := $(FLOW_BUILD)/orfs/reports/asap7/vtu/base
@@ -43,7 +44,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG)
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: synth synth-netlist floorplan freeze-outline place trial-report cts route eco final picture layout-picture signoff-run check-floorplan \
+.PHONY: synth synth-netlist floorplan freeze-outline place trial-report trial-map cts route eco final picture layout-picture signoff-run check-floorplan \
   check-floorplan-case FORCE
 synth: $(FLOW_BUILD)/1_synth.def
 synth-netlist: $(FLOW_BUILD)/synth/vtu.v
@@ -159,6 +160,19 @@ trial-report: $(FLOW_BUILD)/3_place.def
 	$(ORFS) run RUN_SCRIPT=$(VTU_ROOT)/flow/trial_report.tcl RUN_LOG_NAME_STEM=3_trial TRIAL_REPORT=$(FLOW_BUILD)/3_trial.rpt \
 	  >$(FLOW_BUILD)/3_trial.log 2>&1 || { tail -20 $(FLOW_BUILD)/3_trial.log; exit 1; }
 	@head -44 $(FLOW_BUILD)/3_trial.rpt
+
+# Density, congestion and static drop by region of the north band
+# The drop is read at the slow corner with the default activity, and the congestion from the last global route.
+TRIAL_CONGESTION = $(wildcard $(REPORTS)/congestion.rpt)
+trial-map: $(FLOW_BUILD)/3_place.def
+	$(call restore_stage,3_place)
+	$(ORFS) run RUN_SCRIPT=$(VTU_ROOT)/flow/ir_trial.tcl RUN_LOG_NAME_STEM=3_ir IR_STAGE=3_place IR_DIR=$(FLOW_BUILD) \
+	  >$(FLOW_BUILD)/3_ir.log 2>&1 || { tail -20 $(FLOW_BUILD)/3_ir.log; exit 1; }
+	@grep -h "^Net \|Percentage drop" $(FLOW_BUILD)/3_ir.log
+	python3 $(VTU_ROOT)/flow/placement_map.py $< --lef $(CHECK_LEFS) --bin 2.16 --image $(FLOW_BUILD)/placement_map.png \
+	  --voltage VDD=$(FLOW_BUILD)/VDD.csv VSS=$(FLOW_BUILD)/VSS.csv \
+	  $(if $(TRIAL_CONGESTION),--congestion $(TRIAL_CONGESTION) --congestion-image $(FLOW_BUILD)/congestion_map.png) \
+	  | tee $(FLOW_BUILD)/3_map.rpt
 
 # Put a saved stage back into the flow's results
 # $(call restore_stage,STAGE)

@@ -82,6 +82,8 @@ def main():
     parser.add_argument("--voltage", nargs="*", default=[], metavar="NET=CSV",
                         help="pin voltages of a supply net, whose drop is reported by region")
     parser.add_argument("--supply", type=float, default=0.63, help="supply voltage of the voltage files")
+    parser.add_argument("--congestion", help="the global router's congestion report")
+    parser.add_argument("--congestion-image", help="picture of the overflowing edges over the cell density")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -194,6 +196,38 @@ def main():
         density = numpy.where(free_bins > 0.5, cell_bins / free_bins, 0.0)
     print(f"bins of {args.bin:g} um: {int((density > 0.9).sum())} over 90%, {int((density > 0.8).sum())} over 80%, "
           f"highest {100 * density.max():.0f}%")
+
+    # Congestion: each overflowing edge of the global route, in red by its overflow
+    if args.congestion:
+        with open(args.congestion) as handle:
+            text = handle.read()
+        edges = [(int(over), float(x0), float(y0), float(x1), float(y1)) for over, x0, y0, x1, y1 in re.findall(
+            r"congestion:(\d+)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text)]
+        if text.count("violation type") != len(edges):
+            sys.exit(f"FAIL placement map: {len(edges)} of {text.count('violation type')} congestion entries read")
+        per_region = [0] * len(regions)
+        for over, x0, y0, x1, y1 in edges:
+            for k, (_, box) in enumerate(regions):
+                if box[0] <= (x0 + x1) / 2 < box[2] and box[1] <= (y0 + y1) / 2 < box[3]:
+                    per_region[k] += over
+        print(f"congestion: {len(edges)} overflowing edges, {sum(e[0] for e in edges)} tracks over; by region: " +
+              ", ".join(f"{label} {per_region[k]}" for k, (label, _) in enumerate(regions[:-2])))
+        if args.congestion_image:
+            scale = int(round(8.64 / args.bin))
+            picture = numpy.zeros((rows * scale, columns * scale, 3), dtype=numpy.uint8)
+            grey = numpy.kron((numpy.clip(density, 0, 1) * 110).astype(numpy.uint8),
+                              numpy.ones((scale, scale), dtype=numpy.uint8))
+            picture[:, :, 0] = picture[:, :, 1] = picture[:, :, 2] = grey
+            blocked = numpy.kron((free_bins < 0.5 * args.bin * args.bin).astype(numpy.uint8),
+                                 numpy.ones((scale, scale), dtype=numpy.uint8))
+            picture[blocked == 1] = (20, 20, 90)
+            for over, x0, y0, x1, y1 in edges:
+                px = int(((x0 + x1) / 2 - core[0]) / args.bin * scale)
+                py = int(((y0 + y1) / 2 - core[1]) / args.bin * scale)
+                if 0 <= px < columns * scale and 0 <= py < rows * scale:
+                    picture[max(0, py - 1):py + 2, max(0, px - 1):px + 2] = (255, max(0, 200 - 50 * over), 0)
+            write_png(args.congestion_image, picture[::-1].copy())
+            print(f"placement map: {args.congestion_image}, overflowing edges from yellow (1 track) to red")
 
     # Picture: density in grey (black is empty, light grey full), macros in dark blue, registers by unit
     if args.image:
