@@ -5,8 +5,9 @@ The implementation plan was reviewed before any design work. The review
 worked concrete cases through it and found faults R1 to R12. A second
 reading of the plan found R13 to R18, a review of the 16-entry derivative
 ``vtu_miss16`` found R19 to R21, and a review of its 1.125 GHz grade
-``vtu_1125`` found R22 to R26. The plan and the specification were corrected
-for every finding. The last column names the flow run or testbench run
+``vtu_1125`` found R22 to R26, and a review of the grade's compact outline
+``vtu_1125_compact`` found R27 to R30. The plan and the specification were
+corrected for every finding. The last column names the flow run or testbench run
 (``+test=NAME``) that covers the row. The testbench runs named here pass in
 two-state simulation of the RTL, with seed 1, at the 941 ps clock at the
 first two levels and at 888 ps at the grade. A row says "not yet covered" until a run covers it,
@@ -245,3 +246,42 @@ and the run meant to cover it is then named in brackets.
        rows under their pins, sized by the flow's repair.
      - run g2: the sign-off's port budgets in the ``func`` mode and
        ``check-port-clock`` (port flops within 30 ps of their mean arrival)
+   * - R27
+     - The 16-entry miss table, about 18,000 cells, no longer fits in the
+       band under its pins on the compact outline, so the placer would
+       spread it and stretch the fill compare and the maintenance word.
+     - high
+     - The band's density is reported by region. A region of 3,820 to
+       4,200 um\ :sup:`2` for the table was tried at the east end, down the
+       east strip and west along the band, at 61 to 70%. Every placement
+       with it was worse than the placer's own, which keeps the table
+       beside the lookup crossbar and the park logic over its register
+       files, so the level is placed without it. The table is 17,349 cells
+       and 2,571 um\ :sup:`2`, and 70% gives 3,820 um\ :sup:`2`, not the
+       plan's 4,200.
+     - run c1: density by region, the maintenance word and fill compare
+       ends of each placement against g1; run c2: the routed ends
+   * - R28
+     - The compact level starts at 60% while the own start-utilization
+       and floorplan checks held every level to 52%.
+     - medium
+     - Each check takes the level's target; the compact level's is a
+       floor of 60% with one point above it, and 52% stays for the others.
+     - ``make check-utilization-outline-case check-floorplan-outline-case
+       LEVEL=vtu_1125_compact`` in CI: both checks fail on the level's
+       floorplan moved onto the grade's 52% outline
+   * - R29
+     - At 530 rows the 2:1 die is about 43,470 um\ :sup:`2`, and one row
+       more or a moved cycle passes 43,500.
+     - medium
+     - The locked goal is 43,600 um\ :sup:`2`. The floorplan script gives
+       529 rows at 60.2%, a die of 294.246 x 147.150 um (43,298.3 um\ :sup:`2`),
+       pinned at the level's RTL freeze.
+     - run c2: the sign-off's die-area goal
+   * - R30
+     - The timing argument for the compact outline relied on shorter
+       wires, which the smaller die does not give.
+     - low
+     - The claim is dropped. The trial compares the worst end of each path
+       group with the grade's runs g1 and s7 before the outline is pinned.
+     - run c1: the table of worst ends by group, compact against grade

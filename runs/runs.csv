@@ -40,3 +40,15 @@ s7,d333511 clean-checkout release 1.2 run: frozen design,8,signoff,57171,62822,5
 s7,d333511 clean-checkout release 1.2 run: ECO,8,signoff,57171,62822,51.9,54,16.9,0.0,8.9,,0,47470,s7.rst
 s7,d333511 clean-checkout release 1.2 run: vtu_miss16,16,signoff,67287,73362,51.9,54,30.4,0.0,10.3,,0,50007,s7.rst
 s7,d333511 clean-checkout release 1.2 run: vtu_1125,16,signoff,67007,73344,52.0,54,31.1,0.0,9.2,,0,50016,s7.rst
+c1a,grade's netlist on the compact outline (miss table region down the east strip; 4202 um2),16,place,67007,73438,60.2,62,-232.2,-113626.2,-14.9,,,43298,c1.rst
+c1b,grade's netlist on the compact outline (miss table region west along the band; 4200 um2),16,place,67007,72790,60.2,62,-54.6,-3372.5,-14.6,,,43298,c1.rst
+c1c,grade's netlist on the compact outline (region of table-fed logic only; 4200 um2),16,place,67007,73761,60.2,62,-410.0,-27001.9,-15.0,,,43298,c1.rst
+c1d,grade's netlist on the compact outline (region west; 3820 um2 at 70%),16,place,67007,72855,60.2,62,-41.4,-1085.8,-14.4,,,43298,c1.rst
+c1e,grade's netlist on the compact outline (region west; 4005 um2),16,place,67007,72906,60.2,62,-144.9,-1722.7,-14.6,,,43298,c1.rst
+c1f,grade's netlist on the compact outline (region west; 3820 um2; seed 2),16,place,67007,72722,60.2,62,-87.8,-4986.1,-15.3,,,43298,c1.rst
+c1g,grade's netlist on the compact outline (region west; 3820 um2; seed 3),16,place,67007,73456,60.2,62,-41.8,-1487.8,-15.1,,,43298,c1.rst
+c1h,grade's netlist on the compact outline (region down the strip; 3829 um2),16,place,67007,73078,60.2,62,-141.5,-14964.1,-14.8,,,43298,c1.rst
+c1i,grade's netlist on the compact outline (region down the strip; 3829 um2; seed 2),16,place,67007,72867,60.2,62,-238.0,-24252.1,-14.9,,,43298,c1.rst
+c1j,grade's netlist on the compact outline (no region),16,place,67007,73332,60.2,62,-33.6,-33.6,-15.1,,,43298,c1.rst
+c1k,grade's netlist on the compact outline (no region; seed 2),16,place,67007,73470,60.2,62,23.8,0.0,-15.3,,,43298,c1.rst
+c1,b74f0f4 c1j to GDS (flow's view),16,gds,67007,73332,60.2,63,12.9,0.0,10.7,305,0,43298,c1.rst
