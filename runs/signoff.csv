@@ -45,6 +45,29 @@ vtu_1125,setup_slack_ns,0.031126
 vtu_1125,synth_cells,67007
 vtu_1125,timed_endpoints,70606
 vtu_1125,wire_length_um,835455
+vtu_1125_compact,bench_cycles,9588
+vtu_1125_compact,bench_hit_elements_per_cycle,4
+vtu_1125_compact,bench_hit_latency_max_cycles,8
+vtu_1125_compact,bench_indexed_elements_per_cycle,3.779
+vtu_1125_compact,bench_miss_elements_per_cycle,0.953
+vtu_1125_compact,bench_miss_entries_seen,16
+vtu_1125_compact,bench_park_write_elements_per_cycle,1
+vtu_1125_compact,bench_steady_end_ns,4798
+vtu_1125_compact,bench_steady_start_ns,3473
+vtu_1125_compact,cell_area_um2,12233.5
+vtu_1125_compact,core_area_um2,41441
+vtu_1125_compact,die_area_um2,43298.3
+vtu_1125_compact,excepted_endpoints,1132
+vtu_1125_compact,exceptions,20
+vtu_1125_compact,hit_elements_per_ns,4.5045
+vtu_1125_compact,hold_slack_ns,0.010185
+vtu_1125_compact,max_delays_ns,10.888
+vtu_1125_compact,period_ns,0.888
+vtu_1125_compact,power_mw,118.392
+vtu_1125_compact,setup_slack_ns,0.023499
+vtu_1125_compact,synth_cells,67007
+vtu_1125_compact,timed_endpoints,70606
+vtu_1125_compact,wire_length_um,862371
 vtu_eco,bench_cycles,9792
 vtu_eco,bench_hit_elements_per_cycle,4
 vtu_eco,bench_hit_latency_max_cycles,8
