@@ -39,9 +39,10 @@ TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1) $(shell $(LAYPNR) 
 # Content stamps
 # $(call content_stamp,STAMP,FILES,WORDS) rewrites STAMP only when the checksums of FILES or the WORDS differ
 # from those it holds. Stages depend on stamps, so they are redone when their inputs change in content, never
-# because of a date.
+# because of a date. Sign-off chains that run side by side can stamp the same file at once, so each writes its own
+# new copy and moves it into place whole.
 define content_stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2) | sed 's| .*/| |'; echo '$(3)'; } >$(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(notdir $(1)) changed"; fi
+	@new=$(1).$$$$.new; { sha256sum $(2) | sed 's| .*/| |'; echo '$(3)'; } >$$new; \
+	if cmp -s $$new $(1); then rm $$new; else mv -f $$new $(1); echo "stamp: $(notdir $(1)) changed"; fi
 endef
