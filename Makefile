@@ -37,8 +37,11 @@ help:
 # outline, which places the grade's netlist. The derived kit files, the derivatives' RTL copies and the cell models
 # are made first. Each chain runs every part even when one fails, so that one run reports every miss.
 # SIGNOFF_ARGS=--release applies the release bars. The flows keep THREADS (8), the count at which the released
-# levels were built, so that they rebuild byte for byte; each sign-off runs on SIGNOFF_THREADS.
-SIGNOFF_THREADS ?= 5
+# levels were built, so that they rebuild byte for byte. The sign-offs share the 15 cores: six for the grade's
+# chain, which has the most to do, five for the frozen design's and four for the derivative's.
+SIGNOFF_THREADS_FROZEN ?= 5
+SIGNOFF_THREADS_MISS16 ?= 4
+SIGNOFF_THREADS_GRADE ?= 6
 ECO_CHECK_LAYOUT = CHECK_LAYOUT=$(BUILD)/eco/6_final.def SCAN_ODB=$(abspath $(BUILD)/eco/6_final.odb)
 MISS16 = LEVEL=vtu_miss16
 MISS16_FINAL = ECO_FINAL_DEF=$(abspath $(BUILD)/vtu_miss16/flow/6_final.def)
@@ -46,7 +49,7 @@ GRADE = LEVEL=vtu_1125
 GRADE_FINAL = ECO_FINAL_DEF=$(abspath $(BUILD)/vtu_1125/flow/6_final.def)
 COMPACT = LEVEL=vtu_1125_compact
 COMPACT_FINAL = ECO_FINAL_DEF=$(abspath $(BUILD)/vtu_1125_compact/flow/6_final.def)
-SIGNOFF_RUN = signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+signoff_run = signoff run -j $(1) $(SIGNOFF_ARGS)
 signoff:
 	$(MAKE) kit-update derivative-rtl $(CELL_MODELS)/done
 	$(MAKE) -j3 signoff-frozen signoff-miss16 signoff-grade
@@ -54,10 +57,10 @@ signoff:
 signoff-frozen:
 	status=0; \
 	$(MAKE) final layout-picture NUM_CORES=$(THREADS) || status=1; \
-	$(SIGNOFF_RUN) signoff/vtu.toml --out $(BUILD)/signoff/vtu || status=1; \
+	$(call signoff_run,$(SIGNOFF_THREADS_FROZEN)) signoff/vtu.toml --out $(BUILD)/signoff/vtu || status=1; \
 	$(MAKE) -k checks check-port-clock || status=1; \
 	$(MAKE) eco-all ECO_THREADS=$(THREADS) || status=1; \
-	$(SIGNOFF_RUN) signoff/vtu_eco.toml --out $(BUILD)/signoff/vtu_eco || status=1; \
+	$(call signoff_run,$(SIGNOFF_THREADS_FROZEN)) signoff/vtu_eco.toml --out $(BUILD)/signoff/vtu_eco || status=1; \
 	$(MAKE) -k check-banned check-eco-share check-slvt check-scan $(ECO_CHECK_LAYOUT) || status=1; \
 	$(MAKE) views check-views || status=1; \
 	exit $$status
@@ -65,7 +68,7 @@ signoff-frozen:
 signoff-miss16:
 	status=0; \
 	$(MAKE) final layout-picture $(MISS16) NUM_CORES=$(THREADS) || status=1; \
-	$(SIGNOFF_RUN) signoff/vtu_miss16.toml --out $(BUILD)/signoff/vtu_miss16 || status=1; \
+	$(call signoff_run,$(SIGNOFF_THREADS_MISS16)) signoff/vtu_miss16.toml --out $(BUILD)/signoff/vtu_miss16 || status=1; \
 	$(MAKE) -k checks check-port-clock check-banned $(MISS16) $(MISS16_FINAL) || status=1; \
 	$(MAKE) views check-views $(MISS16) || status=1; \
 	exit $$status
@@ -73,11 +76,11 @@ signoff-miss16:
 signoff-grade:
 	status=0; \
 	$(MAKE) final layout-picture $(GRADE) NUM_CORES=$(THREADS) || status=1; \
-	$(SIGNOFF_RUN) signoff/vtu_1125.toml --out $(BUILD)/signoff/vtu_1125 || status=1; \
+	$(call signoff_run,$(SIGNOFF_THREADS_GRADE)) signoff/vtu_1125.toml --out $(BUILD)/signoff/vtu_1125 || status=1; \
 	$(MAKE) -k checks check-port-clock check-banned $(GRADE) $(GRADE_FINAL) || status=1; \
 	$(MAKE) views check-views $(GRADE) || status=1; \
 	$(MAKE) final layout-picture $(COMPACT) NUM_CORES=$(THREADS) || status=1; \
-	$(SIGNOFF_RUN) signoff/vtu_1125_compact.toml --out $(BUILD)/signoff/vtu_1125_compact || status=1; \
+	$(call signoff_run,$(SIGNOFF_THREADS_GRADE)) signoff/vtu_1125_compact.toml --out $(BUILD)/signoff/vtu_1125_compact || status=1; \
 	$(MAKE) -k checks check-port-clock check-banned $(COMPACT) $(COMPACT_FINAL) || status=1; \
 	$(MAKE) views check-views $(COMPACT) || status=1; \
 	exit $$status
