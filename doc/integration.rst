@@ -270,3 +270,30 @@ For the chip, these things differ:
 flow build into ``build/vtu_1125/views/`` and reads them back, with the same
 files as the derivative's. Their functional constraints are those of the
 888 ps clock.
+
+The compact outline
+-------------------
+
+Where the chip's floorplan wants the port units smaller, use
+``vtu_1125_compact``, the grade on a 2:1 die of 294.246 x 147.150 um
+(43,298 um\ :sup:`2`, 13.4% less than the grade). Its netlist, function,
+clocks, ports, pin order, edges, modes and every timing budget are the
+grade's. For the chip, these things differ:
+
+* The die is 21.870 um narrower and 11.070 um lower. The supply pins are
+  still the M9 straps, 1.6 um wide every 21.6 um from 4.0 um, so there are
+  fewer of them.
+* The 715 north pins are spread over 290.142 um instead of 312.012 um, about
+  0.41 um a pin, in the same order and channel shares. The channels run from
+  x = 2.052 um (request), 106.747 um (result), 225.644 um (miss) and
+  252.426 um (fill) to 292.194 um.
+* ``clk`` is at the middle of the south edge, x = 147.123 um. The reset,
+  scan and APB pins keep their order and pitch at the south-west and
+  south-east corners.
+* Use the level's own abstract and timing models. Its port timing differs
+  from the grade's by the length of its wires, and the models are read back
+  against its own layout.
+
+``make views check-views LEVEL=vtu_1125_compact`` builds its views from its
+flow build into ``build/vtu_1125_compact/views/`` and reads them back, with
+the same files as the grade's.

@@ -1,6 +1,49 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 adds ``vtu_1125_compact``, the 1.125 GHz grade on a compact
+2:1 die of 294.246 x 147.150 um, 13.4% less area than the grade, for chip
+floorplans that want the port units smaller. The level places the grade's
+synthesized netlist under the grade's constraints, so function, clocks,
+ports, pin order, modes and every target but the start utilization are the
+grade's. It starts at 60.2% instead of 52%. Released levels keep their RTL,
+scripts and databases: ``make signoff`` rebuilds ``vtu``, ``vtu_eco``,
+``vtu_miss16`` and ``vtu_1125`` byte for byte, and builds and signs off the
+compact outline after the grade. The commit of the release is named in the
+repository's README.
+
+The compact outline keeps the grade's arrangement. The miss table is placed
+without a region of its own: a region at the east end under its pins, which
+the design review had asked for, pulled the table away from the lookup
+crossbar and pushed the park logic away from its register files, and made
+every trial placement worse (run c1). ``make trial-map`` reports the cell
+density, congestion and static drop by region of the north band.
+
+The sign-off now runs three chains side by side, the frozen design and its
+ECO, the 16-entry derivative, and the grade followed by its compact outline.
+The flows keep eight threads, at which the released levels were built, and
+each sign-off runs on five.
+
+``make views LEVEL=vtu_1125_compact`` writes the compact outline's views
+into ``build/vtu_1125_compact/views``, with the same files as the grade's.
+The integration notes say what differs for the chip.
+
+Corrections:
+
+* The start-utilization and floorplan checks take each level's own target.
+* Scan ordering after the clock tree follows a delay cell that repair put on
+  a scan input. The released levels' trees are unchanged by it.
+* The equivalence proof of a level on another level's outline reads that
+  level's RTL copy.
+
+Known limitations of the compact outline:
+
+* The limitations of the grade hold, since its RTL and netlist are the same.
+* The miss table has no region of its own (see above).
+
 Release 1.2
 -----------
 

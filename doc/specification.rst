@@ -1100,7 +1100,9 @@ the scan flop that replaces it, plus the area of the 12 macros, divided by
 the start utilization of 52%. The core keeps 2.052 um of margin at the sides
 and 2.160 um at the top and bottom, and its width is chosen so that the die
 is twice as wide as it is tall. The outline is frozen at RTL freeze and
-pinned in the level's flow settings, so that later builds keep it.
+pinned in the level's flow settings, so that later builds keep it. The
+grade's compact outline starts at 60.2% instead (see `Compact outline of the
+grade`_).
 
 .. list-table::
    :header-rows: 1
@@ -1475,6 +1477,144 @@ The grade's outline came from the floorplan script on its own synthesis and
 is given under `Outline`_. The SLVT share is limited to 25% of cells, and the
 aim at freeze is at most 15%, so that a later ECO still has room. The grade
 used 8.7% at placement and 5.7% after routing (run g1).
+
+Compact outline of the grade
+----------------------------
+
+``vtu_1125_compact`` is the grade on a smaller die, for a chip floorplan that
+wants the port units smaller. It places the grade's synthesized netlist under
+the grade's constraints, so its RTL, netlist, clocks, ports, pin order,
+edges, modes, SRAMs and targets are the grade's. Only the outline and its
+start utilization are its own: at least 60%, against 52% for the other
+levels. The released levels keep their RTL, scripts and databases.
+
+Die and margins
+~~~~~~~~~~~~~~~
+
+The floorplan script works the outline out as for every level. The grade's
+cells take 11,207.8 um\ :sup:`2` with scan flops and the macros
+13,732.9 um\ :sup:`2`, 24,940.7 um\ :sup:`2` in all. At a start
+utilization of 60.2% the core needs 41,430 um\ :sup:`2`. With the margins of
+2.052 um at the sides and 2.160 um at the top and bottom and a 2:1 die, the
+core is 290.142 um wide (5,373 sites) and 529 rows, 142.830 um, high. Its
+start utilization is 60.2%. At 60.0% the script would round the height up to
+530 rows and 59.97%, under the floor, so the level's setting is 60.2%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ``vtu_1125_compact``
+     - ``vtu_1125``
+   * - Core, um
+     - 290.142 x 142.830
+     - 312.012 x 153.900
+   * - Die, um
+     - 294.246 x 147.150
+     - 316.116 x 158.220
+   * - Die area, um\ :sup:`2`
+     - 43,298.3 (goal at most 43,600)
+     - 50,015.9
+   * - Start utilization
+     - 60.2%
+     - 52.0%
+   * - North band above the bank stacks, um
+     - 46.3
+     - 57.3
+   * - Bank columns, um
+     - 48.62 to 245.62
+     - 59.56 to 256.56
+   * - Free width from the segment SRAMs to the first bank macro, and from
+       the last bank macro to the park files, um
+     - 45.8 and 38.2
+     - 56.8 and 49.1
+   * - North pin pitch, um
+     - 0.406
+     - 0.436
+
+The north band is the core's height less two 46.8 um bank macros, the
+0.96 um gap between them and the 2 um halo. The bank columns keep their
+size and stay centred, so the lookup routes between the forward crossbar and
+the banks keep their length. The lost width comes out of the free width
+beside the columns and the band's depth. The outline was pinned at the
+level's RTL freeze by ``make freeze-outline LEVEL=vtu_1125_compact``.
+
+Regions and densities
+~~~~~~~~~~~~~~~~~~~~~
+
+The arrangement is the grade's. The placer keeps the miss table in the
+band's result end beside the lookup crossbar, and the park logic under the
+miss and fill pins and over its register files. A region that held the
+table at the east end under its pins made every trial placement worse
+(run c1), so the level has none. The band's density after placement, in
+cells whose centre lies in each part over its area outside the macros and
+halos:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part of the band
+     - ``vtu_1125_compact`` (run c1)
+     - ``vtu_1125`` (run g1)
+   * - Request end, under the request pins
+     - 46.9%
+     - 37.5%
+   * - Result end
+     - 56.5%
+     - 54.1%
+   * - Miss and fill end
+     - 49.2%
+     - 38.0%
+   * - East strip above the park files
+     - 39.7%
+     - 50.0%
+   * - Whole band
+     - 51.4%
+     - 44.4%
+
+The grid keeps its pitch. The static drop at the trial rose by about a fifth
+in the band's worst spots and a tenth on average, so no strap was added.
+
+Figures that differ from the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed layout of run c2 differs from the grade's (run s7) in these
+figures. The rest, hits, latency, the new-page stream, coverage and mutants,
+are the grade's, since the netlist is the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``vtu_1125_compact`` (run c2)
+     - ``vtu_1125`` (run s7)
+   * - Setup slack at SS
+     - +23.5 ps (estimate)
+     - +31.1 ps (estimate)
+   * - Hold slack at FF
+     - +10.2 ps (estimate)
+     - +9.2 ps (estimate)
+   * - Static drop at TT
+     - 1.95% (estimate)
+     - 1.17% (estimate)
+   * - Power at TT
+     - 118.4 mW (estimate)
+     - 118.2 mW (estimate)
+   * - Cells after routing
+     - 77,012
+     - 77,849
+   * - Hold buffers
+     - 3,348
+     - 3,724
+   * - Routed wire length
+     - 862,371 um
+     - 835,455 um
+   * - Port flops from their mean arrival
+     - 10.3 ps
+     - 20.1 ps
 
 Sizes and margins
 -----------------

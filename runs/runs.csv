@@ -52,3 +52,4 @@ c1i,grade's netlist on the compact outline (region down the strip; 3829 um2; see
 c1j,grade's netlist on the compact outline (no region),16,place,67007,73332,60.2,62,-33.6,-33.6,-15.1,,,43298,c1.rst
 c1k,grade's netlist on the compact outline (no region; seed 2),16,place,67007,73470,60.2,62,23.8,0.0,-15.3,,,43298,c1.rst
 c1,b74f0f4 c1j to GDS (flow's view),16,gds,67007,73332,60.2,63,12.9,0.0,10.7,305,0,43298,c1.rst
+c2,c59f543 whole sign-off of vtu_1125_compact with --record,16,signoff,67007,73332,60.2,63,23.5,0.0,10.2,,0,43298,c2.rst
