@@ -13,17 +13,17 @@ typical views and are estimates.
 Outline
 -------
 
-=========================  ===========================  ===========================
-Figure                     ``vtu_1125_compact`` (c1)    ``vtu_1125`` (g1, s7)
-=========================  ===========================  ===========================
-Start utilization          60.2%                        52.0%
-Core, um                   290.142 x 142.830 (529 rows)  312.012 x 153.900
-Die, um                    294.246 x 147.150            316.116 x 158.220
-Die area, um2              43,298.3                     50,015.9
-North band                 46.3 um                      57.3 um
-Bank columns               48.62 to 245.62 um           59.56 to 256.56 um
-North pins                 715 from 2.052 to 292.194    715 from 2.052 to 314.064
-=========================  ===========================  ===========================
+=========================  =============================  ===========================
+Figure                     ``vtu_1125_compact`` (c1)      ``vtu_1125`` (g1, s7)
+=========================  =============================  ===========================
+Start utilization          60.2%                          52.0%
+Core, um                   290.142 x 142.830 (529 rows)   312.012 x 153.900
+Die, um                    294.246 x 147.150              316.116 x 158.220
+Die area, um2              43,298.3                       50,015.9
+North band                 46.3 um                        57.3 um
+Bank columns               48.62 to 245.62 um             59.56 to 256.56 um
+North pins                 715 from 2.052 to 292.194      715 from 2.052 to 314.064
+=========================  =============================  ===========================
 
 The miss table region
 ---------------------
