@@ -61,6 +61,12 @@ the east half of the band's result end, beside the crossbar, and the park logic 
 over its register files. Without a region the compact placement keeps that arrangement (pictures ``c1_placement.png`` and
 ``c1_region.png`` beside this record, registers by unit over the cell density).
 
+Each variant can be built again with ``make trial-report LEVEL=vtu_1125_compact`` and the level's region
+settings on the command line: ``MISS_REGION=south`` or ``west``, with ``MISS_REGION_AREA=4200
+MISS_REGION_GROWTH=1.09`` for the 4,200 um2 regions of c1a and c1b, ``MISS_REGION_CELLS=internal`` for c1c and
+``MISS_REGION_GROWTH=1.09`` for c1e; the floorplan stamp holds these settings. The seed was given as
+``GLOBAL_PLACEMENT_ARGS="-random_seed N"``, which no stamp holds, so the placement stamp was removed first.
+
 The region improved the maintenance word in some placements (+61.4 ps in c1b, +23.2 in c1d) but not in others
 (-66.9 ps in c1f), and every placement with a region had a worse worst end and total than each one without. The
 level is therefore placed without it (``MISS_REGION = off``); ``MISS_REGION=west`` or ``south`` builds it again.
