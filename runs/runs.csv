@@ -53,3 +53,8 @@ c1j,grade's netlist on the compact outline (no region),16,place,67007,73332,60.2
 c1k,grade's netlist on the compact outline (no region; seed 2),16,place,67007,73470,60.2,62,23.8,0.0,-15.3,,,43298,c1.rst
 c1,b74f0f4 c1j to GDS (flow's view),16,gds,67007,73332,60.2,63,12.9,0.0,10.7,305,0,43298,c1.rst
 c2,c59f543 whole sign-off of vtu_1125_compact with --record,16,signoff,67007,73332,60.2,63,23.5,0.0,10.2,,0,43298,c2.rst
+s8,328723f clean-checkout release 1.3 run: frozen design,8,signoff,57171,62822,51.9,54,22.5,0.0,7.9,,0,47470,s8.rst
+s8,328723f clean-checkout release 1.3 run: ECO,8,signoff,57171,62822,51.9,54,16.9,0.0,8.9,,0,47470,s8.rst
+s8,328723f clean-checkout release 1.3 run: vtu_miss16,16,signoff,67287,73362,51.9,54,30.4,0.0,10.3,,0,50007,s8.rst
+s8,328723f clean-checkout release 1.3 run: vtu_1125,16,signoff,67007,73344,52.0,54,31.1,0.0,9.2,,0,50016,s8.rst
+s8,328723f clean-checkout release 1.3 run: vtu_1125_compact,16,signoff,67007,73332,60.2,63,23.5,0.0,10.2,,0,43298,s8.rst

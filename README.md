@@ -23,42 +23,43 @@ that order. Every level keeps this arrangement ([vtu_miss16](doc/images/layout_m
 
 ## Status
 
-Release 1.2 is commit d333511 (tag `release-1.2`): run s7 rebuilt its four levels from a clean checkout and
-signed each off with the release bars. The compact outline `vtu_1125_compact` passed its whole sign-off in run
-c2 (commit c59f543, SIGNOFF PASS, 29 checks) with every own check and its views. Release 1.3, all five levels
-from a clean checkout with the release bars, is run s8 at commit 328723f; it had not ended when this README was
-written, so release 1.3 is not yet signed off or tagged. The release note in `doc/` has the detail of each
-release.
+Release 1.3 is commit 328723f (tag `release-1.3`). Run s8 cloned it into an empty folder and ran `make signoff
+SIGNOFF_ARGS=--release`, which rebuilt all five levels in 171 minutes and signed each off with the release bars:
+SIGNOFF PASS at `vtu` (29 checks), `vtu_eco`, `vtu_miss16`, `vtu_1125` and `vtu_1125_compact` (30 each). Every
+own check and the views' readback passed, and the four released levels rebuilt byte for byte (`runs/s8.sha256`
+holds the sums of all five). Release 1.2 is commit d333511 (tag `release-1.2`, run s7). The release note in
+`doc/` has the detail of each release.
 
 ## Targets and results
 
-SRAM paths and power rest on typical-only views, so those figures are estimates. s7 is commit d333511, g1
-c5598d3, c1 b74f0f4 and c2 c59f543.
+SRAM paths and power rest on typical-only views, so those figures are estimates. s8 is commit 328723f, g1
+c5598d3 and c1 b74f0f4. Every s8 figure equals that of the level's earlier sign-off (s7 at d333511, c2 at
+c59f543).
 
 | Target (the specification's) | vtu | vtu_eco | vtu_miss16 | vtu_1125 | vtu_1125_compact | Run |
 | --- | --- | --- | --- | --- | --- | --- |
-| Sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (without release bars) | s7; c2 |
-| Setup at SS, 941 ps (grades: 888 ps), 5% OCV, 28 ps uncertainty | +22.5 ps | +16.9 ps | +30.4 ps | +31.1 ps | +23.5 ps | s7; c2 |
-| Hold at SS and FF, 8 ps uncertainty | +7.9 ps | +8.9 ps | +10.3 ps | +9.2 ps | +10.2 ps | s7; c2 |
-| Port budgets at 888 ps: inside 484, 436 and 389 ps |  |  |  | met | met | s7; c2 |
-| Four elements a cycle on hits, 4.25 G/s (grades: 4.5 G/s) | 4.00, 4.25 G/s | the same | 4.00, 4.25 G/s | 4.00, 4.50 G/s | 4.00, 4.50 G/s | s7; c2 |
-| Hit latency at most 10 cycles | 8 | 8 | 8 | 8 | 8 | s7; c2 |
-| New-page stream at a = 2, at least 0.9 at 16 entries | 0.500 | 0.500 | 0.953 | 0.953 | 0.953 | s7; c2 |
-| Static IR drop at most 3% per rail | 2.63% | 2.63% | 1.45% | 1.17% | 1.95% | s7; c2 |
-| Power at TT, bench workload | 110.1 mW | 110.2 mW | 111.4 mW | 118.2 mW | 118.4 mW | s7; c2 |
-| SLVT at most 25% of cells (grades: aim 15%) | 3.1% | 3.1% | 5.8% | 5.7% | 4.3% | s7; c2 |
-| Start utilization 52% (compact: at least 60%) | 51.9% | unchanged | 51.9% | 52.0% | 60.2% | s7; c1 |
-| Die area (compact: at most 43,600 um2) | 47,470 um2 | unchanged | 50,007 um2 | 50,016 um2 | 43,298 um2 | s7; c2 |
-| Placed cells against the plan (63,000; 72,000; 76,000; 73,300) | 62,822 | 66,520 after routing | 73,362 | 73,344 | 73,332 | s7; c1 |
-| Hold buffers after routing |  |  |  | 3,724 | 3,348 | s7; c2 |
-| Port registers within 30 ps of their mean arrival | 24.6 ps | | 17.8 ps | 20.1 ps | 10.3 ps | s7; c2 |
-| No banned cell on the updated kit | 16 before the update | 0 | 0 | 0 | 0 | s7; c2 |
-| Under 15% of instances added or changed by the ECO |  | 0.05% |  |  |  | s7 |
-| DRC, LVS, routing | clean | clean | clean | clean | clean | s7; c2 |
-| Lines and branches covered 90% | 100%, 99.7% | the same | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | s7; c2 |
-| Mutants: 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | the same | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | s7; c2 |
-| Scan shift through all 16 chains | 14,987 flops | the same | 16,121 flops | 16,121 flops | 16,121 flops | s7; c2 |
-| Views read back, models within 5 ps of flat timing |  | 1.60 ps | 1.55 ps | 1.75 ps | 1.67 ps | s7; c2 |
+| Sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | s8 |
+| Setup at SS, 941 ps (grades: 888 ps), 5% OCV, 28 ps uncertainty | +22.5 ps | +16.9 ps | +30.4 ps | +31.1 ps | +23.5 ps | s8 |
+| Hold at SS and FF, 8 ps uncertainty | +7.9 ps | +8.9 ps | +10.3 ps | +9.2 ps | +10.2 ps | s8 |
+| Port budgets at 888 ps: inside 484, 436 and 389 ps |  |  |  | met | met | s8 |
+| Four elements a cycle on hits, 4.25 G/s (grades: 4.5 G/s) | 4.00, 4.25 G/s | the same | 4.00, 4.25 G/s | 4.00, 4.50 G/s | 4.00, 4.50 G/s | s8 |
+| Hit latency at most 10 cycles | 8 | 8 | 8 | 8 | 8 | s8 |
+| New-page stream at a = 2, at least 0.9 at 16 entries | 0.500 | 0.500 | 0.953 | 0.953 | 0.953 | s8 |
+| Static IR drop at most 3% per rail | 2.63% | 2.63% | 1.45% | 1.17% | 1.95% | s8 |
+| Power at TT, bench workload | 110.1 mW | 110.2 mW | 111.4 mW | 118.2 mW | 118.4 mW | s8 |
+| SLVT at most 25% of cells (grades: aim 15%) | 3.1% | 3.1% | 5.8% | 5.7% | 4.3% | s8 |
+| Start utilization 52% (compact: at least 60%) | 51.9% | unchanged | 51.9% | 52.0% | 60.2% | s8 |
+| Die area (compact: at most 43,600 um2) | 47,470 um2 | unchanged | 50,007 um2 | 50,016 um2 | 43,298 um2 | s8 |
+| Placed cells against the plan (63,000; 72,000; 76,000; 73,300) | 62,822 | 66,520 after routing | 73,362 | 73,344 | 73,332 | s8 |
+| Hold buffers after routing |  |  |  | 3,724 | 3,348 | s8 |
+| Port registers within 30 ps of their mean arrival | 24.6 ps | | 17.8 ps | 20.1 ps | 10.3 ps | s8 |
+| No banned cell on the updated kit | 16 before the update | 0 | 0 | 0 | 0 | s8 |
+| Under 15% of instances added or changed by the ECO |  | 0.05% |  |  |  | s8 |
+| DRC, LVS, routing | clean | clean | clean | clean | clean | s8 |
+| Lines and branches covered 90% | 100%, 99.7% | the same | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | s8 |
+| Mutants: 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | the same | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | s8 |
+| Scan shift through all 16 chains | 14,987 flops | the same | 16,121 flops | 16,121 flops | 16,121 flops | s8 |
+| Views read back, models within 5 ps of flat timing |  | 1.60 ps | 1.55 ps | 1.75 ps | 1.67 ps | s8 |
 | Placed timing within 5% of the period at RTL freeze |  |  |  | +40.1 ps | -33.6 ps, one end | g1; c1 |
 
 ## What is closed and what is open
@@ -66,11 +67,10 @@ c5598d3, c1 b74f0f4 and c2 c59f543.
 Closed: the specification, interface, integration notes, design review and release note (`doc/`), the
 protocol models, the RTL at full size, the reference model and the twelve-run testbench, constraints for the
 functional and scan-shift modes, the flow to GDS, equivalence, the own checks and hand-off views of every
-level, release 1.2 (run s7), and the compact outline's trial, RTL freeze and sign-off (runs c1 and c2).
+level, the compact outline's trial, RTL freeze and sign-off (runs c1 and c2), and release 1.3, all five levels
+from a clean checkout with the release bars (run s8).
 
 Open:
-- Release 1.3 (run s8) is not finished, so the compact outline has no release-bar sign-off yet, and release 1.3
-  has no tag.
 - The design review asked for a region that holds the miss table at the east end (R27). Every trial placement
   with one was worse than without (run c1), so the compact outline has none.
 - `signoff/pending` lists, with their figures, the first estimate of about 50,000 placed cells (the plan was
