@@ -71,6 +71,7 @@ level, the compact outline's trial, RTL freeze and sign-off (runs c1 and c2), an
 from a clean checkout with the release bars (run s8).
 
 Open:
+- CI takes 21.4 minutes on the whole machine, 1.4 minutes over its aim of 20.
 - The design review asked for a region that holds the miss table at the east end (R27). Every trial placement
   with one was worse than without (run c1), so the compact outline has none.
 - `signoff/pending` lists, with their figures, the first estimate of about 50,000 placed cells (the plan was
@@ -98,8 +99,9 @@ side after the kit update, the derivatives' RTL copies and the grade's netlist:
 | `vtu_1125` | Lock, design and bench at 888 ps; the proof of its RTL against the derivative's; flow to placement, equivalence, early sign-off and own checks |
 | `vtu_1125_compact` | Flow to placement, equivalence, early sign-off, floorplan and own checks, and the start-utilization and floorplan checks failing on the grade's outline; its bench is the grade's |
 
-CI passed at commit c59f543 in 27.4 minutes beside a sign-off on eight cores; on the whole machine it took 20.9
-minutes at commit a8adcf9, before the compact lane was added.
+CI passed on the whole machine in 21.4 minutes at commit dd774e7 with the four lanes, over its aim of 20
+minutes; it took 20.9 minutes with three lanes at a8adcf9. It also passed at c59f543 in 27.4 minutes beside a
+sign-off, and at dd774e7 in 27.7 minutes beside release run s8.
 
 | Command | What it does |
 |---|---|
