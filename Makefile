@@ -16,6 +16,8 @@ THREADS ?= 8
 -include flow/sram_clock.mk
 -include handoff/views.mk
 -include patches/patches.mk
+-include eco/vtu_token_eco/token.mk
+-include eco/vtu_token_eco/bench.mk
 
 .PHONY: help test test-vtu test-vtu_miss16 test-vtu_1125 test-vtu_1125_compact bench early signoff signoff-frozen \
   signoff-miss16 signoff-grade
