@@ -5,8 +5,9 @@ The implementation plan was reviewed before any design work. The review
 worked concrete cases through it and found faults R1 to R12. A second
 reading of the plan found R13 to R18, a review of the 16-entry derivative
 ``vtu_miss16`` found R19 to R21, and a review of its 1.125 GHz grade
-``vtu_1125`` found R22 to R26, and a review of the grade's compact outline
-``vtu_1125_compact`` found R27 to R30. The plan and the specification were
+``vtu_1125`` found R22 to R26, a review of the grade's compact outline
+``vtu_1125_compact`` found R27 to R30, and a review of the reset-token ECO
+``vtu_token_eco`` found R31 to R35. The plan and the specification were
 corrected for every finding. The last column names the flow run or testbench run
 (``+test=NAME``) that covers the row. The testbench runs named here pass in
 two-state simulation of the RTL, with seed 1, at the 941 ps clock at the
@@ -285,3 +286,58 @@ and the run meant to cover it is then named in brackets.
      - The claim is dropped. The trial compares the worst end of each path
        group with the grade's runs g1 and s7 before the outline is pinned.
      - run c1: the table of worst ends by group, compact against grade
+   * - R31
+     - If the token advances when the core reset ends, the notice loaded in
+       the first cycle after release takes the old value while the compare
+       waits for the new one. The unit drops its own answer and never
+       raises ``req_ready``, also after power-on.
+     - high
+     - The token advances in the first cycle of each core reset and is
+       stable before release. The notice and the compare read the same
+       register.
+     - not yet covered (every bench run that resets the core, with the
+       assertion that each notice carries the token that the wait ends on;
+       the four-state reset check of the token)
+   * - R32
+     - An APB reset alone that overlaps a core reset clears the token while
+       an old answer is in flight, so the next notice carries the old token
+       again and the old answer ends the new wait. A second answer that
+       arrives while the unit runs could be taken as a fill fault.
+     - high
+     - The integration notes allow the two resets together only with a
+       reset of the agent and its channel. Every fill fault with permission
+       bits 2'b11 is an answer, never a fill, whatever its token. The
+       protocol model gains the APB reset, the chip reset and the data
+       check.
+     - not yet covered (the protocol model with those events; bench runs of
+       an APB reset alone during the wait and of an answer with a wrong
+       token while running)
+   * - R33
+     - Repair limited to paths through new cells misses the nets that the
+       ECO loads. The compare taps the fill message's vpn bits 7:0, which
+       also feed the one-cycle page compare against every entry.
+     - medium
+     - Repair and a before-and-after slack report cover every path through
+       a new cell or through a net that the ECO loads or routes again. A
+       costly tap gets a small buffer beside its driver.
+     - not yet covered (the ECO record's slack table at SS and FF, and the
+       sign-off's setup and hold)
+   * - R34
+     - CI never built the level's real netlist, which is ``vtu_eco``'s
+       final netlist plus the ECO script. A patch that renames a register
+       that the script queries would first fail in the release run.
+     - medium
+     - CI runs the ECO's netlist script on the netlist that ``vtu``'s lane
+       places, proves the result equal to the patched RTL and runs the
+       early sign-off on it.
+     - not yet covered (the CI lane, seen to fail once on a renamed
+       register)
+   * - R35
+     - The token repeats after 256 core resets, not 256 notices. A burst of
+       short core resets while the agent holds an answer back brings the
+       token back to the held answer's value.
+     - low
+     - The integration notes bound the agent at fewer than 256 core resets
+       between a notice and its answer.
+     - not yet covered (a bench run that holds an answer across 255 core
+       resets and ends the wait only on the latest answer)

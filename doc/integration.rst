@@ -297,3 +297,30 @@ grade's. For the chip, these things differ:
 ``make views check-views LEVEL=vtu_1125_compact`` builds its views from its
 flow build into ``build/vtu_1125_compact/views/`` and reads them back, with
 the same files as the grade's.
+
+The reset-token ECO
+-------------------
+
+``vtu_token_eco`` is ``vtu_eco`` with a reset token in the agent protocol,
+taken as an ECO on its routed database. Its outline, pins, pin order, clocks,
+timing budgets and supply are those of ``vtu_eco``. With it the chip may
+reset the core at any time, also while the unit waits for the agent's answer.
+The agent and the chip must then do the following:
+
+* The agent echoes the token of each reset notice (``miss_data[18:11]``) in
+  its answer (``fill_data[16:9]``). The unit drops an answer with another
+  token, so an answer to an earlier notice can no longer end the wait.
+* The agent answers each notice before 256 more core resets have been
+  applied. The token is 8 bits wide and advances at every core reset, so an
+  answer held back longer can carry the current token again.
+* ``rst_n`` and ``apb_rst_n`` are asserted together only when the agent and
+  the fill channel are reset too, as at power-on and at a chip reset. Their
+  overlap clears the token, and the unit cannot tell it from a chip reset.
+  An APB reset alone, with no core reset inside it, is always allowed.
+
+The rule of the released levels, that the chip does not assert ``rst_n``
+again until the previous notice has been answered, still holds for
+``vtu``, ``vtu_eco``, ``vtu_miss16``, ``vtu_1125`` and ``vtu_1125_compact``.
+
+``make views check-views LEVEL=vtu_token_eco`` builds the level's views from
+its ECO build and reads them back, with the same files as ``vtu_eco``'s.

@@ -407,6 +407,30 @@ Fields marked as ignored may hold any value.
 The notice answer is a fill fault (kind 1) whose permission bits are 2'b11.
 Its segment, virtual page number and physical page number are ignored.
 
+Reset token of ``vtu_token_eco``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``vtu_token_eco`` carries a reset token in two fields that the other levels
+leave at 0 or ignore. Every other field keeps its meaning.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Message
+     - Bits
+     - Content
+   * - Reset notice (miss channel, kind 2)
+     - 18:11
+     - Reset token, ``vpn`` bits 7:0. Bits 63:19 and 10:2 stay 0.
+   * - Notice answer (fill channel, kind 1, permissions 2'b11)
+     - 16:9
+     - The token of the notice that it answers, ``vpn`` bits 7:0. Its
+       other fields are ignored.
+
+The unit ends its wait only on an answer that carries its current token, and
+drops every other answer.
+
 A page invalidate names a page by segment and virtual page number, and it
 clears the cached translations of that page under any page size. A segment
 invalidate clears every cached translation of the segment.

@@ -1616,6 +1616,89 @@ are the grade's, since the netlist is the same.
      - 10.3 ps
      - 20.1 ps
 
+Reset token ECO
+---------------
+
+``vtu_token_eco`` removes the agent protocol's one known weakness. Without a
+token, the unit cannot tell the agent's answer to an earlier reset notice
+from the answer to the latest one, so after a second core reset the old
+answer ends the new wait. The unit then takes fills and invalidates that the
+agent already dropped or took as done at the second notice. The released
+levels therefore ask the chip to keep core resets apart until each answer is
+taken. With the token, the chip may reset the core at any time.
+
+The change is a functional ECO on the routed database of ``vtu_eco``, the
+frozen design after the kit update, at 941 ps. Ports, pins, clocks, macros,
+the outline and every timing budget are those of ``vtu_eco``. The released
+levels keep their RTL, scripts, testbench and databases, and keep the
+restriction.
+
+Token
+~~~~~
+
+The miss table holds an 8-bit reset token. It counts core resets and is
+advanced by one in the first cycle of each core reset, so its value is
+stable well before the reset ends. The reset notice carries it in its
+``vpn`` bits 7:0 (``miss_data[18:11]``, 0 in the released levels), and the
+agent must echo it in the notice answer's ``vpn`` bits 7:0
+(``fill_data[16:9]``, ignored in the released levels). The notice and the
+answer compare read the same register, so the notice always carries the
+value that the unit waits for.
+
+The answer compare works on the registered fill message beside the existing
+permission compare. A fill fault whose permission bits are 2'b11 is always
+an answer, whatever its token, and is never handled as a fill or a fault of
+an entry. While the unit waits after a core reset, only an answer that
+echoes the current token ends the wait. Any other answer is dropped and
+counted as a dropped fill, as is an answer that arrives while the unit runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Register
+     - Bits
+     - Function
+   * - ``u_miss_table.reset_token``
+     - 8
+     - Reset token, in the scan chains
+   * - ``u_miss_table.core_reset_seen_n``
+     - 1
+     - The core reset one cycle earlier, to find the first cycle of a reset
+   * - ``u_apb_reset_core_sync``
+     - 2
+     - ``apb_rst_n`` synchronized to ``clk``, plain flops outside the chains
+
+Reset of the token
+~~~~~~~~~~~~~~~~~~
+
+The token must survive a core reset, so the core reset does not clear it.
+It is cleared only while the core reset and the APB reset are asserted
+together. For that, ``apb_rst_n`` enters the ``clk`` domain through a second
+two-flop reset synchronizer, which only the token reads. The unit cannot tell
+an overlap of the two resets from a chip reset, so the two must be asserted
+together only when the agent and its fill channel are reset too, which is
+the case at power-on and at a chip reset. An APB reset alone leaves the
+token, and a core reset inside an APB reset alone breaks the rule.
+
+The token repeats after 256 core resets, and each reset advances it whether
+or not its notice was sent. The agent must therefore answer a notice before
+256 more core resets have been applied. An answer held back longer can
+match the current token again and end the wait too early.
+
+Verification
+~~~~~~~~~~~~
+
+The agent protocol model checks the token at 2 bits, the smallest width at
+which old answers collide, with core resets during the wait, an APB reset
+alone and a chip reset (see :doc:`protocol_models`). The testbench adds runs
+with two and three core resets before an answer, old answers in flight across
+a reset and arriving late, an answer with a wrong token while running, an APB
+reset alone during the wait, an answer held across 255 core resets, and an
+access in the first cycle after the answer. It checks that each notice
+carries the token that the wait ends on. The four-state reset check applies
+both resets and requires the token to be known.
+
 Sizes and margins
 -----------------
 

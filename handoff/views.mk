@@ -14,7 +14,8 @@ endif
 # Sources and output of each level
 # The views of vtu stand for the database after the kit-update ECO, and the database that the ECO started from
 # is kept beside them. A derivative is built on the updated kit from synthesis on, so its views come from its
-# own flow build, with no ECO and no frozen database.
+# own flow build, with no ECO and no frozen database. The reset-token ECO's views come from its ECO build, with
+# vtu_eco's database, which it started from, beside them.
 LEVEL ?= vtu
 ifeq ($(LEVEL),vtu)
 VIEWS_SOURCE ?= $(VTU_ROOT)/build/eco
@@ -22,6 +23,11 @@ FROZEN_DIR ?= $(VTU_ROOT)/build/flow
 VIEWS_FROZEN ?= $(FROZEN_DIR)
 VIEWS_DIR ?= $(VTU_ROOT)/build/views
 VIEWS_RULES ?= $(wildcard $(VIEWS_SOURCE)/kit/rcx_patterns.rules)
+else ifeq ($(LEVEL),vtu_token_eco)
+VIEWS_SOURCE ?= $(VTU_ROOT)/build/vtu_token_eco/eco
+VIEWS_FROZEN ?= $(VTU_ROOT)/build/eco
+VIEWS_DIR ?= $(VTU_ROOT)/build/vtu_token_eco/views
+VIEWS_RULES ?= $(VTU_ROOT)/build/eco/kit/rcx_patterns.rules
 else
 VIEWS_SOURCE ?= $(VTU_ROOT)/build/$(LEVEL)/flow
 VIEWS_FROZEN ?=
