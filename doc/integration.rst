@@ -310,9 +310,10 @@ The agent and the chip must then do the following:
 * The agent echoes the token of each reset notice (``miss_data[18:11]``) in
   its answer (``fill_data[16:9]``). The unit drops an answer with another
   token, so an answer to an earlier notice can no longer end the wait.
-* The agent answers each notice before 256 more core resets have been
-  applied. The token is 8 bits wide and advances at every core reset, so an
-  answer held back longer can carry the current token again.
+* Fewer than 256 core resets lie between a notice and the unit taking its
+  answer, the answer's time in the fill channel included. The token is 8
+  bits wide and advances at every core reset, so an answer held back longer
+  can carry the current token again.
 * ``rst_n`` and ``apb_rst_n`` are asserted together only when the agent and
   the fill channel are reset too, as at power-on and at a chip reset. Their
   overlap clears the token, and the unit cannot tell it from a chip reset.

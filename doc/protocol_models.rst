@@ -3,11 +3,12 @@ Protocol models
 
 The miss handling of the unit is checked by two Murphi models in ``model/``,
 at the smallest size at which requests collide. The agent protocol model contains the
-messages between the unit and the translation agent. The miss pipeline model
-follows the miss table, the park buffer and the cache banks cycle by cycle.
-Both are checked with rumur. The rules of the specification, section
-*Misses, fills and replay*, were checked with them, and the rules listed
-below were decided while they were written.
+messages between the unit and the translation agent, with the core reset, the
+APB reset, the chip reset and the reset token of ``vtu_token_eco``. The miss
+pipeline model follows the miss table, the park buffer and the cache banks
+cycle by cycle. Both are checked with rumur. The rules of the specification,
+section *Misses, fills and replay*, were checked with them, and the rules
+listed below were decided while they were written.
 
 Running the models
 ------------------
@@ -20,12 +21,14 @@ its progress and its result, and the log stays in ``build/model/``. The target
 fails when a model reports an error, does not finish in time, or cannot be
 built.
 
-The same target then checks the counterexamples. Each one is a copy of a model
-in which a constant selects the rule of the plan or a wrong rule, and it must
-fail with its own message. A counterexample that passes, or that fails for
-another reason, fails the target. The counterexamples run on one thread, so
-that the search finds the same shortest trace on every run, and the trace is
-kept in ``build/model/NAME.log``.
+The same target checks the model of the released levels, a copy of the agent
+protocol model with the constants that the released levels' rules need, which
+must pass like the models themselves. It then checks the counterexamples. Each
+one is a copy of a model in which a constant selects the rule of the plan or a
+wrong rule, and it must fail with its own message. A counterexample that
+passes, or that fails for another reason, fails the target. The
+counterexamples run on one thread, so that the search finds the same shortest
+trace on every run, and the trace is kept in ``build/model/NAME.log``.
 
 .. list-table::
    :header-rows: 1
@@ -34,9 +37,13 @@ kept in ``build/model/NAME.log``.
    * - Target
      - Work
    * - ``model``
-     - Both models, then every counterexample
+     - Both models, the model of the released levels, then every
+       counterexample
    * - ``model-run-agent_protocol``, ``model-run-miss_pipeline``
      - One model with the rules of the specification
+   * - ``model-variant-agent_protocol_released``
+     - The agent protocol model without the reset token, as in the released
+       levels
    * - ``model-cx-NAME``
      - One counterexample (names below)
 
@@ -53,12 +60,41 @@ fill channel is a FIFO that the unit empties while ``fill_ready`` is high.
 The agent answers each request with a fill or a fill fault, the oldest request
 first for each page. It sends page and segment invalidates, and it answers the
 reset notice with a fill fault whose permission bits are both set. Software
-invalidates and core resets come at any time, except that a core reset is not
-repeated while the unit waits for the notice answer (see *Open points*).
+invalidates come at any time, also while the unit waits for the notice answer.
+
+Resets and the reset token
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset comes at any time, also while the notice waits in the miss output
+register and while the unit waits for the answer. It clears the entries, the
+miss output register, the invalidate in progress, the held invalidate and a
+pending acknowledgement, and it leaves the fill channel and the agent as they
+are. The unit advances its token by one and then sends the notice with the
+token. The agent echoes the token in its answer, in the low bits of the page
+number. The wait ends only on the answer with the current token, and every
+other answer is dropped, whether the unit waits or runs.
+
+The agent may take a second notice before it has answered the first. It then
+owes two answers. It may send the earlier one at any time or drop it, and it
+sends the latest one after its last fill for an old miss. At a third notice
+it drops the oldest answer that it owes.
+
+The agent is bounded as the integration notes bound it. A core reset that
+would bring the token back to the value of an answer that the agent still
+owes, or that is still in the fill channel, does not come. So fewer than four
+core resets, the number of token values, lie between a notice and the moment
+the unit takes or the agent drops its answer.
+
+An APB reset alone leaves the core running, and the core finishes a command
+that it took, so it changes no state of the model and keeps the token. A chip
+reset asserts both resets together. It resets the agent and empties the fill
+channel, and it clears the token, so the model returns to its start state.
 
 A message that the receiving state does not expect stops the check with an
-assertion. The model checks the properties in the table below. It has 20,619
-states and finishes in about a second.
+assertion. Ghost bits mark a fill for a request from before a core reset, and
+an invalidate or acknowledgement that the agent took as done at a notice. The
+model checks the properties in the table below. It has 218,464 states and
+finishes in about 3 s.
 
 .. list-table::
    :header-rows: 1
@@ -77,9 +113,18 @@ states and finishes in about a second.
    * - One unacknowledged invalidate
      - The agent never has two, and the unit never takes a second one while
        its first is in progress or held.
+   * - Ownership
+     - No fill for a miss from before a core reset reaches a miss made after
+       it, and a notice answer is never taken as a fill, whatever its token.
+   * - Data
+     - The agent never takes an acknowledgement for an invalidate that it
+       took as done at a notice, so every acknowledged invalidate was
+       drained by the unit. A stale translation could survive an invalidate
+       that the agent took as done only through such an acknowledgement or
+       through a fill from before the reset, which the ownership check
+       covers.
    * - Reset
-     - No request leaves before the notice is answered, and no fill for a miss
-       from before the core reset reaches a miss made after it.
+     - No request leaves before the notice is answered.
 
 Miss pipeline model
 -------------------
@@ -206,6 +251,31 @@ written, and the models pass with them.
 * The agent sends no invalidate between taking a reset notice and sending its
   answer, and at the notice it takes every unacknowledged invalidate as done.
 
+Decisions in the agent protocol model
+-------------------------------------
+
+The following choices were made for the model of the reset token.
+
+* The token has two bits in the model and eight in the design. At the
+  model's size at most four answers are outstanding, two that the agent owes
+  and two in the fill channel. Two bits are the smallest width that gives
+  each of them its own value under the bound, and an old answer still
+  carries the current token again after four core resets.
+* A core reset is one step. The design advances the token in the first cycle
+  of the reset and loads the notice after the reset ends, so the notice and
+  the compare always see the same value, and the step keeps that order.
+* The APB domain holds no state of the miss protocol. The APB reset alone
+  matters only because it must not clear the token, and the model shows it
+  as a step that changes nothing.
+* A chip reset resets the unit, the agent and the fill channel in one step,
+  as the integration notes require when both resets are asserted together.
+  The model's start state is the state after a chip reset.
+* The agent owes at most two answers, which is enough for it to send an
+  earlier answer after a later one. That order is the one that tests the
+  decode of the answer while the unit runs.
+* Stale fills and cancelled invalidates are marked with ghost bits, which
+  need no epoch counter and so cannot alias after several resets.
+
 Results
 -------
 
@@ -218,15 +288,20 @@ Results
      - Time
      - Result
    * - ``agent_protocol``
-     - 20,619
-     - 1 s
+     - 218,464
+     - 3 s
+     - No error
+   * - ``agent_protocol_released``
+     - 7,321
+     - below 1 s
      - No error
    * - ``miss_pipeline``
      - 2,478,894
-     - 171 s
+     - 194 s
      - No error
 
-Times are for two threads on a shared machine. The counterexamples below are
+The figures are from one run of ``make model`` on two threads on a shared
+machine, with the model of the reset token. The counterexamples below are
 the rule of the plan or a wrong rule, each selected by a constant. Every one
 fails within a few seconds, except ``case1_ownership``, in which deadlock
 detection is off so that the search runs on to the ownership failure, which
@@ -271,7 +346,29 @@ new page size in that part. The specification keeps the quiesce, and
        answer. A late fill for an old miss reaches a new miss.
    * - ``case5_reset_invalidate``
      - The same rule. An invalidate sent before the reset is acknowledged
-       after the notice, which the agent does not expect.
+       after the notice, although the agent took it as done there.
+   * - ``token_off``
+     - The notice carries no token, and core resets come while the unit
+       waits. An answer to an earlier notice ends the wait, and an
+       invalidate that the agent took as done is acknowledged.
+   * - ``token_off_fill``
+     - The same rule without agent invalidates. A late answer to an earlier
+       notice ends the wait, and a fill for a miss from before the reset
+       arrives while the unit runs.
+   * - ``token_bound``
+     - The agent holds an answer across four core resets. The token wraps to
+       the answer's value, and the failure is that of ``token_off``.
+   * - ``answer_by_token``
+     - An answer is recognised by its token as well as its permission bits.
+       An earlier answer that arrives while the unit runs is taken as a fill
+       fault.
+   * - ``apb_reset_token``
+     - An APB reset alone clears the token. The unit waits for a token that
+       no notice carried (deadlock).
+   * - ``both_resets_agent``
+     - Both resets are asserted together without a reset of the agent. The
+       cleared token equals that of an old answer, and the failure is that of
+       ``token_off``.
 
 Counterexample scenarios
 ------------------------
@@ -342,18 +439,53 @@ full size in the runs named in the last column.
        invalidate and acknowledges it after the notice, but the agent took it
        as done at the notice.
      - ``core_reset``
+   * - ``token_off``
+     - The agent takes the notice after power-on. The core is reset again
+       before the agent answers, and the unit waits for the second answer.
+       The agent answers the first notice and sends a page invalidate. The
+       unit takes the first answer, which ends its wait, accepts the
+       invalidate and loads the second notice. The agent takes the second
+       notice and with it takes the invalidate as done. The unit drops the
+       second answer, completes the invalidate and acknowledges it. With
+       the token the unit drops the first answer and the invalidate.
+     - not yet covered
+   * - ``token_off_fill``
+     - The core is reset while the agent still owes the answer to the first
+       notice, so it owes two answers and sends the second. The unit runs
+       and sends a request for page A, which the agent takes. The core is
+       reset a third time, and the agent now sends the answer to the first
+       notice, which ends the wait, and then the fill for page A.
+     - not yet covered
+   * - ``token_bound``
+     - As ``token_off``, with four core resets between the first notice and
+       its answer.
+     - not yet covered
+   * - ``answer_by_token``
+     - The agent owes two answers after two core resets. It sends the answer
+       to the second notice, which ends the wait, and then the answer to the
+       first, which the unit takes as a fill fault for the page whose low
+       number bits equal the old token.
+     - not yet covered
+   * - ``apb_reset_token``
+     - After a core reset the unit loads the notice with token 1. An APB
+       reset alone then clears the token. The agent answers with token 1,
+       which the unit drops, and the unit waits forever.
+     - not yet covered
+   * - ``both_resets_agent``
+     - The agent takes the notice after power-on. Both resets are asserted
+       together without a reset of the agent, and the token is cleared to
+       the value of the notice just taken. The rest is as in ``token_off``.
+     - not yet covered
 
 Open points
 -----------
 
-The unit cannot tell the answer to an earlier reset notice from the answer to
-its latest one. When a second core reset comes before the first answer is
-taken, the old answer ends the new wait, and an invalidate that the agent sent
-after it is acknowledged although the agent took it as done at the second
-notice. The agent protocol model therefore leaves out a core reset while the
-unit waits for its answer. The chip's reset sequencing must guarantee this,
-or the notice and its answer need a token that survives a core reset. No
-testbench run covers this case.
+The released levels have no reset token. Their rule that ``rst_n`` is not
+asserted again before the answer to the previous notice has been taken stays,
+and their model, ``agent_protocol_released``, leaves out a core reset while
+the notice is pending or the unit waits. The reset token closes this point for
+``vtu_token_eco`` only. No testbench run covers a core reset during the wait
+yet.
 
 An element is counted as gone when it takes its translation. Results that
 wait in a result slot for a credit hold their physical address after the
@@ -372,4 +504,10 @@ What the models leave out
   two-cycle bank operation, and the exact maintenance timing of the banks.
 * More than one invalidate of a page between two points at which the unit is
   idle, and more than 4 elements in flight.
-* The APB side and its handshake with the core.
+* The APB side and its handshake with the core. The APB reset alone is a step
+  that changes nothing.
+* The cycles of a reset, the reset synchronizers and the overlap of a core
+  reset with an APB reset other than at a chip reset.
+* The token's eight bits, which the model reduces to two, and the 256 core
+  resets of the design's bound, which become four.
+* An agent that owes more than two notice answers.

@@ -508,6 +508,8 @@ Core reset
     A notice answer that arrives while the unit runs is dropped and counted.
     The notice carries no token, so ``rst_n`` must not be asserted again
     until the unit has taken the answer to the previous notice.
+    ``vtu_token_eco`` lifts this rule with a reset token (see *Reset token
+    ECO*).
 
 Micro-architecture
 ------------------
@@ -1682,8 +1684,9 @@ the case at power-on and at a chip reset. An APB reset alone leaves the
 token, and a core reset inside an APB reset alone breaks the rule.
 
 The token repeats after 256 core resets, and each reset advances it whether
-or not its notice was sent. The agent must therefore answer a notice before
-256 more core resets have been applied. An answer held back longer can
+or not its notice was sent. Fewer than 256 core resets must therefore lie
+between a notice and the unit taking its answer, the time that the answer
+spends in the fill channel included. An answer held back longer can
 match the current token again and end the wait too early.
 
 Verification

@@ -4,12 +4,25 @@ const
   ENTRIES: 2;
   PAGES: 2;
   FILL_DEPTH: 2;
-  EPOCHS: 3;
   DRAIN_LIMIT: 40;
+
+  -- Reset token values, two bits
+  TOKENS: 4;
+
+  -- Reset token rules and the agent's bound. The released levels have neither the
+  -- token nor a core reset while the unit waits for the answer.
+  RESET_TOKEN: true;
+  RESET_DURING_WAIT: true;
+  RESET_BOUND: true;
 
   -- Select a rule of the plan in place of the fixed one
   PLAN_HOLD_INVALIDATE: false;
   PLAN_RESET: false;
+
+  -- Select a wrong rule
+  ANSWER_BY_TOKEN: false;
+  APB_RESET_CLEARS_TOKEN: false;
+  BOTH_RESETS_KEEP_AGENT: false;
 
   -- Leave out one source of invalidates
   AGENT_INVALIDATES: true;
@@ -18,7 +31,7 @@ const
 type
   entry_t: 0..ENTRIES-1;
   page_t: 0..PAGES-1;
-  epoch_t: 0..EPOCHS-1;
+  token_t: 0..TOKENS-1;
   fill_count_t: 0..FILL_DEPTH;
   fill_index_t: 0..FILL_DEPTH-1;
   pending_count_t: 0..ENTRIES;
@@ -32,24 +45,29 @@ type
     matchable: boolean;
     behind: boolean;
     drain: boolean;
-    epoch: epoch_t;
   end;
 
   miss_kind_t: enum {MISS_REQUEST, MISS_INVALIDATE_ACK, MISS_RESET_NOTICE};
 
+  -- A ghost bit marks the acknowledgement of an invalidate that the agent took as done at a notice
   miss_message_t: record
     valid: boolean;
     kind: miss_kind_t;
     page: page_t;
-    epoch: epoch_t;
+    token: token_t;
+    cancelled: boolean;
   end;
 
   fill_kind_t: enum {FILL_TRANSLATION, FILL_FAULT, FILL_PAGE_INVALIDATE, FILL_SEGMENT_INVALIDATE, FILL_NOTICE_ANSWER};
 
+  -- Ghost bits mark a fill for a request from before a core reset, and an invalidate
+  -- that the agent took as done at a notice
   fill_message_t: record
     kind: fill_kind_t;
     page: page_t;
-    epoch: epoch_t;
+    token: token_t;
+    stale: boolean;
+    cancelled: boolean;
   end;
 
   fill_channel_t: record
@@ -59,8 +77,8 @@ type
 
   pending_t: record
     page: page_t;
-    epoch: epoch_t;
     old: boolean;
+    stale: boolean;
   end;
 
   pending_list_t: record
@@ -75,12 +93,19 @@ type
     source: source_t;
     segment: boolean;
     page: page_t;
+    cancelled: boolean;
   end;
 
   held_t: record
     valid: boolean;
     segment: boolean;
     page: page_t;
+    cancelled: boolean;
+  end;
+
+  answer_t: record
+    owed: boolean;
+    token: token_t;
   end;
 
 var
@@ -90,10 +115,10 @@ var
   notice_pending: boolean;
   answer_wait: boolean;
   ack_pending: boolean;
+  ack_cancelled: boolean;
   invalidate: invalidate_t;
   held: held_t;
-  unit_epoch: epoch_t;
-  fills_dropped: boolean;
+  unit_token: token_t;
 
   -- Channel
   fill_channel: fill_channel_t;
@@ -101,7 +126,8 @@ var
   -- Agent
   pending: pending_list_t;
   agent_unacked: unacked_t;
-  answer_owed: boolean;
+  answer: answer_t;
+  earlier_answer: answer_t;
 
 -- Helpers
 
@@ -131,12 +157,20 @@ begin
   held.valid := false;
 end;
 
-procedure PushFill(kind: fill_kind_t; page: page_t; epoch: epoch_t);
+procedure ClearAnswer(var slot: answer_t);
+begin
+  undefine slot;
+  slot.owed := false;
+end;
+
+procedure PushFill(kind: fill_kind_t; page: page_t; token: token_t; stale: boolean; cancelled: boolean);
 begin
   assert fill_channel.length < FILL_DEPTH "fill channel overflow";
   fill_channel.item[fill_channel.length].kind := kind;
   fill_channel.item[fill_channel.length].page := page;
-  fill_channel.item[fill_channel.length].epoch := epoch;
+  fill_channel.item[fill_channel.length].token := token;
+  fill_channel.item[fill_channel.length].stale := stale;
+  fill_channel.item[fill_channel.length].cancelled := cancelled;
   fill_channel.length := fill_channel.length + 1;
 end;
 
@@ -163,12 +197,22 @@ begin
   return segment | page = p;
 end;
 
+function IsFill(kind: fill_kind_t): boolean;
+begin
+  return kind = FILL_TRANSLATION | kind = FILL_FAULT;
+end;
+
+function IsInvalidate(kind: fill_kind_t): boolean;
+begin
+  return kind = FILL_PAGE_INVALIDATE | kind = FILL_SEGMENT_INVALIDATE;
+end;
+
 function Quiet(): boolean;
 begin
   if miss_out.valid | notice_pending | answer_wait | ack_pending | invalidate.active | held.valid then
     return false;
   end;
-  if fill_channel.length > 0 | pending.length > 0 | agent_unacked > 0 | answer_owed then
+  if fill_channel.length > 0 | pending.length > 0 | agent_unacked > 0 | answer.owed | earlier_answer.owed then
     return false;
   end;
   for e: entry_t do
@@ -181,7 +225,7 @@ end;
 
 -- Unit: start an invalidate
 
-procedure StartInvalidate(source: source_t; segment: boolean; page: page_t);
+procedure StartInvalidate(source: source_t; segment: boolean; page: page_t; cancelled: boolean);
 begin
   for e: entry_t do
     if entry[e].state != FREE & InScope(segment, page, entry[e].page) then
@@ -193,6 +237,7 @@ begin
   invalidate.source := source;
   invalidate.segment := segment;
   invalidate.page := page;
+  invalidate.cancelled := cancelled;
 end;
 
 -- Unit: a miss allocates an entry
@@ -221,7 +266,6 @@ begin
       entry[e].page := page;
       entry[e].matchable := true;
       entry[e].drain := false;
-      entry[e].epoch := unit_epoch;
       entry[e].behind := false;
       for f: entry_t do
         if f != e & (entry[f].state = QUEUED | entry[f].state = WAITING) & entry[f].page = page then
@@ -249,13 +293,17 @@ procedure DoLoadMiss();
 var done: boolean;
 begin
   miss_out.valid := true;
-  miss_out.epoch := unit_epoch;
+  miss_out.token := 0;
+  miss_out.cancelled := false;
   if notice_pending then
     miss_out.kind := MISS_RESET_NOTICE;
+    miss_out.token := unit_token;
     notice_pending := false;
   elsif ack_pending then
     miss_out.kind := MISS_INVALIDATE_ACK;
+    miss_out.cancelled := ack_cancelled;
     ack_pending := false;
+    ack_cancelled := false;
   else
     assert !answer_wait "request before the notice answer";
     done := false;
@@ -279,11 +327,21 @@ begin
     return false;
   end;
   head := fill_channel.item[0];
-  if PLAN_HOLD_INVALIDATE & (invalidate.active | ack_pending) & !answer_wait
-     & (head.kind = FILL_PAGE_INVALIDATE | head.kind = FILL_SEGMENT_INVALIDATE) then
+  if PLAN_HOLD_INVALIDATE & (invalidate.active | ack_pending) & !answer_wait & IsInvalidate(head.kind) then
     return false;
   end;
   return true;
+end;
+
+-- A fault with both permission bits set is an answer whatever its token. Decoding
+-- it by its token as well would make an earlier notice's answer a fill fault.
+
+function IsAnswer(head: fill_message_t): boolean;
+begin
+  if head.kind != FILL_NOTICE_ANSWER then
+    return false;
+  end;
+  return !(ANSWER_BY_TOKEN & head.token != unit_token);
 end;
 
 procedure DoTakeFill();
@@ -294,16 +352,22 @@ begin
   head := fill_channel.item[0];
   PopFill();
 
-  -- Drop everything until the notice is answered
-  if answer_wait then
-    if head.kind = FILL_NOTICE_ANSWER then
+  -- End the wait on the answer with the current token, drop any other answer
+  if IsAnswer(head) then
+    if answer_wait & (!RESET_TOKEN | head.token = unit_token) then
       answer_wait := false;
     end;
     return;
   end;
 
+  -- Drop everything else until the notice is answered
+  if answer_wait then
+    return;
+  end;
+
   switch head.kind
-  case FILL_TRANSLATION, FILL_FAULT:
+  case FILL_TRANSLATION, FILL_FAULT, FILL_NOTICE_ANSWER:
+    assert head.kind != FILL_NOTICE_ANSWER "ownership: a notice answer was taken as a fill";
     matched := false;
     chosen := 0;
     for e: entry_t do
@@ -314,10 +378,9 @@ begin
     end;
     if !matched then
       assert PLAN_RESET "unexpected fill: no waiting miss";
-      fills_dropped := true;
       return;
     end;
-    assert head.epoch = entry[chosen].epoch "fill from before the core reset reached a new miss";
+    assert !head.stale "fill from before the core reset reached a new miss";
     for f: entry_t do
       if f != chosen & (entry[f].state = QUEUED | entry[f].state = WAITING) & entry[f].page = head.page then
         entry[f].behind := false;
@@ -334,15 +397,12 @@ begin
       held.valid := true;
       held.segment := head.kind = FILL_SEGMENT_INVALIDATE;
       held.page := head.page;
+      held.cancelled := head.cancelled;
     else
       assert !invalidate.active "unexpected invalidate: one is already in progress";
       assert !ack_pending "unexpected invalidate: its predecessor is not acknowledged";
-      StartInvalidate(FROM_AGENT, head.kind = FILL_SEGMENT_INVALIDATE, head.page);
+      StartInvalidate(FROM_AGENT, head.kind = FILL_SEGMENT_INVALIDATE, head.page, head.cancelled);
     end;
-
-  case FILL_NOTICE_ANSWER:
-    -- A second answer after back-to-back core resets matches nothing and is dropped
-    fills_dropped := true;
   end;
 end;
 
@@ -370,17 +430,18 @@ procedure DoFinishDrain();
 begin
   if invalidate.source = FROM_AGENT then
     ack_pending := true;
+    ack_cancelled := invalidate.cancelled;
   end;
   ClearInvalidate();
   if held.valid then
-    StartInvalidate(FROM_AGENT, held.segment, held.page);
+    StartInvalidate(FROM_AGENT, held.segment, held.page, held.cancelled);
     ClearHeld();
   end;
 end;
 
--- Unit: core reset
+-- Unit: core reset, with the APB reset for a chip reset
 
-procedure DoCoreReset();
+procedure ResetUnit(apb: boolean);
 begin
   for e: entry_t do
     ClearEntry(e);
@@ -389,9 +450,95 @@ begin
   ClearInvalidate();
   ClearHeld();
   ack_pending := false;
+  ack_cancelled := false;
   notice_pending := true;
   answer_wait := !PLAN_RESET;
-  unit_epoch := (unit_epoch + 1) % EPOCHS;
+
+  -- Mark the fills and requests that the reset made stale
+  for i: fill_index_t do
+    if i < fill_channel.length & IsFill(fill_channel.item[i].kind) then
+      fill_channel.item[i].stale := true;
+    end;
+  end;
+  for i: entry_t do
+    if i < pending.length then
+      pending.item[i].stale := true;
+    end;
+  end;
+
+  -- Clear the token with both resets, advance it with the core reset alone
+  if apb then
+    unit_token := 0;
+  elsif RESET_TOKEN then
+    unit_token := (unit_token + 1) % TOKENS;
+  end;
+end;
+
+-- Unit: APB reset alone
+
+-- The core finishes a command that it took, and nothing of the miss protocol is in
+-- the APB domain, so an APB reset alone changes no state of the model.
+
+procedure ResetApb();
+begin
+  if APB_RESET_CLEARS_TOKEN then
+    unit_token := 0;
+  end;
+end;
+
+-- Bound the agent: fewer than TOKENS core resets between a notice and its answer
+
+function AnswerOutstanding(token: token_t): boolean;
+begin
+  if answer.owed & answer.token = token | earlier_answer.owed & earlier_answer.token = token then
+    return true;
+  end;
+  return exists i: fill_index_t do
+    i < fill_channel.length & fill_channel.item[i].kind = FILL_NOTICE_ANSWER
+    & fill_channel.item[i].token = token
+  end;
+end;
+
+function CanCoreReset(): boolean;
+begin
+  if !RESET_DURING_WAIT & (notice_pending | answer_wait) then
+    return false;
+  end;
+  return !(RESET_TOKEN & RESET_BOUND & AnswerOutstanding((unit_token + 1) % TOKENS));
+end;
+
+-- Agent: reset with the chip
+
+procedure ResetAgent();
+begin
+  undefine fill_channel;
+  fill_channel.length := 0;
+  undefine pending;
+  pending.length := 0;
+  agent_unacked := 0;
+  ClearAnswer(answer);
+  ClearAnswer(earlier_answer);
+end;
+
+-- Agent: take every unacknowledged invalidate as done
+
+procedure CancelAgentInvalidates();
+begin
+  for i: fill_index_t do
+    if i < fill_channel.length & IsInvalidate(fill_channel.item[i].kind) then
+      fill_channel.item[i].cancelled := true;
+    end;
+  end;
+  if invalidate.active & invalidate.source = FROM_AGENT then
+    invalidate.cancelled := true;
+  end;
+  if held.valid then
+    held.cancelled := true;
+  end;
+  if ack_pending then
+    ack_cancelled := true;
+  end;
+  agent_unacked := 0;
 end;
 
 -- Agent: take the miss output register while its fill output has room
@@ -407,10 +554,11 @@ begin
   case MISS_REQUEST:
     assert pending.length < ENTRIES "agent request overflow";
     pending.item[pending.length].page := miss_out.page;
-    pending.item[pending.length].epoch := miss_out.epoch;
     pending.item[pending.length].old := false;
+    pending.item[pending.length].stale := false;
     pending.length := pending.length + 1;
   case MISS_INVALIDATE_ACK:
+    assert !miss_out.cancelled "data: acknowledgement of an invalidate taken as done at a notice";
     assert agent_unacked > 0 "unexpected acknowledgement";
     agent_unacked := agent_unacked - 1;
   case MISS_RESET_NOTICE:
@@ -419,8 +567,12 @@ begin
         pending.item[i].old := true;
       end;
     end;
-    agent_unacked := 0;
-    answer_owed := true;
+    CancelAgentInvalidates();
+    if answer.owed then
+      earlier_answer := answer;
+    end;
+    answer.owed := true;
+    answer.token := miss_out.token;
   end;
   ClearMissOut();
 end;
@@ -438,9 +590,9 @@ end;
 procedure DoAnswer(i: entry_t; fault: boolean);
 begin
   if fault then
-    PushFill(FILL_FAULT, pending.item[i].page, pending.item[i].epoch);
+    PushFill(FILL_FAULT, pending.item[i].page, 0, pending.item[i].stale, false);
   else
-    PushFill(FILL_TRANSLATION, pending.item[i].page, pending.item[i].epoch);
+    PushFill(FILL_TRANSLATION, pending.item[i].page, 0, pending.item[i].stale, false);
   end;
   RemovePending(i);
 end;
@@ -449,21 +601,23 @@ end;
 
 function CanAnswerNotice(): boolean;
 begin
-  return answer_owed & fill_channel.length < FILL_DEPTH
+  return answer.owed & fill_channel.length < FILL_DEPTH
          & forall i: entry_t do !(i < pending.length & pending.item[i].old) end;
 end;
 
-procedure DoAnswerNotice();
+-- The answer echoes the token in the low bits of its page number.
+
+procedure SendAnswer(var slot: answer_t);
 begin
-  PushFill(FILL_NOTICE_ANSWER, 0, 0);
-  answer_owed := false;
+  PushFill(FILL_NOTICE_ANSWER, slot.token % PAGES, slot.token, false, false);
+  ClearAnswer(slot);
 end;
 
 -- Agent: send an invalidate
 
 function CanAgentInvalidate(): boolean;
 begin
-  if !AGENT_INVALIDATES | fill_channel.length = FILL_DEPTH | answer_owed then
+  if !AGENT_INVALIDATES | fill_channel.length = FILL_DEPTH | answer.owed then
     return false;
   end;
   if PLAN_HOLD_INVALIDATE then
@@ -475,9 +629,9 @@ end;
 procedure DoAgentInvalidate(segment: boolean);
 begin
   if segment then
-    PushFill(FILL_SEGMENT_INVALIDATE, 0, 0);
+    PushFill(FILL_SEGMENT_INVALIDATE, 0, 0, false, false);
   else
-    PushFill(FILL_PAGE_INVALIDATE, 0, 0);
+    PushFill(FILL_PAGE_INVALIDATE, 0, 0, false, false);
   end;
   agent_unacked := agent_unacked + 1;
 end;
@@ -500,8 +654,10 @@ begin
       DoAnswer(1, false);
     elsif pending.length > 0 & pending.item[0].old then
       RemovePending(0);
+    elsif earlier_answer.owed then
+      ClearAnswer(earlier_answer);
     elsif CanAnswerNotice() then
-      DoAnswerNotice();
+      SendAnswer(answer);
     elsif FillReady() then
       DoTakeFill();
     elsif CanLoadMiss() then
@@ -524,25 +680,10 @@ end;
 
 -- Start
 
-startstate "reset"
+startstate "chip reset"
 begin
-  for e: entry_t do
-    ClearEntry(e);
-  end;
-  ClearMissOut();
-  notice_pending := true;
-  answer_wait := !PLAN_RESET;
-  ack_pending := false;
-  ClearInvalidate();
-  ClearHeld();
-  unit_epoch := 0;
-  fills_dropped := false;
-  undefine fill_channel;
-  fill_channel.length := 0;
-  undefine pending;
-  pending.length := 0;
-  agent_unacked := 0;
-  answer_owed := false;
+  ResetAgent();
+  ResetUnit(true);
 end;
 
 -- Unit rules
@@ -588,21 +729,39 @@ end;
 
 ruleset segment: boolean do
   rule "software invalidate"
-    SOFTWARE_INVALIDATES & !invalidate.active & !held.valid & !answer_wait & !notice_pending
+    SOFTWARE_INVALIDATES & !invalidate.active & !held.valid
   ==>
   begin
-    StartInvalidate(FROM_SOFTWARE, segment, 0);
+    StartInvalidate(FROM_SOFTWARE, segment, 0, false);
   end;
 end;
 
--- The unit cannot tell the answer to an earlier notice from the answer to its
--- latest one, so a core reset is not repeated before the answer is taken.
+-- Resets
 
 rule "core reset"
-  !notice_pending & !answer_wait
+  CanCoreReset()
 ==>
 begin
-  DoCoreReset();
+  ResetUnit(false);
+end;
+
+rule "APB reset"
+  true
+==>
+begin
+  ResetApb();
+end;
+
+-- The chip asserts both resets together only with the agent and its channel in reset.
+
+rule "chip reset"
+  true
+==>
+begin
+  if !BOTH_RESETS_KEEP_AGENT then
+    ResetAgent();
+  end;
+  ResetUnit(true);
 end;
 
 -- Agent rules
@@ -643,7 +802,21 @@ rule "agent answers the notice"
   CanAnswerNotice()
 ==>
 begin
-  DoAnswerNotice();
+  SendAnswer(answer);
+end;
+
+rule "agent answers an earlier notice"
+  earlier_answer.owed & fill_channel.length < FILL_DEPTH
+==>
+begin
+  SendAnswer(earlier_answer);
+end;
+
+rule "agent drops an earlier notice"
+  earlier_answer.owed
+==>
+begin
+  ClearAnswer(earlier_answer);
 end;
 
 ruleset segment: boolean do

@@ -7,27 +7,29 @@ MODEL_THREADS ?= 2
 MODEL_TIMEOUT ?= 300
 MODEL_NAMES := agent_protocol miss_pipeline
 
+# Models of released levels, which must pass too
+MODEL_VARIANTS := agent_protocol_released
+
 # Rules of the plan and wrong rules, each with the failure it must show
 MODEL_COUNTEREXAMPLES := case1_lost case1_ownership early_window late_invalidate unmatchable_fill \
-	case4_hold case4_hold_software case5_reset case5_reset_invalidate
+	case4_hold case4_hold_software case5_reset case5_reset_invalidate \
+	token_off token_off_fill token_bound answer_by_token apb_reset_token both_resets_agent
 
 .PHONY: model model-check model-counterexamples
 
 model: model-check model-counterexamples
 	@echo "model: PASS"
 
-model-check: $(MODEL_NAMES:%=model-run-%)
+model-check: $(MODEL_NAMES:%=model-run-%) $(MODEL_VARIANTS:%=model-variant-%)
 
 model-counterexamples: $(MODEL_COUNTEREXAMPLES:%=model-cx-%)
 
 $(MODEL_DIR):
 	mkdir -p $@
 
-# Check a model with the fixed rules
-model-run-%: model/%.m | $(MODEL_DIR)
-	@command -v $(RUMUR) >/dev/null || { echo "model: rumur not found (Debian package rumur)"; exit 1; }
-	@echo "model: checking $*"
-	$(RUMUR) --quiet --threads $(MODEL_THREADS) --pack-state off --output $(MODEL_DIR)/$*.c $<
+# Build and run a verifier, which must find no error
+define model_verify
+	$(RUMUR) --quiet --threads $(MODEL_THREADS) --pack-state off --output $(MODEL_DIR)/$*.c $(1)
 	$(MODEL_CC) -O2 -mcx16 -o $(MODEL_DIR)/$* $(MODEL_DIR)/$*.c -lpthread
 	@{ timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$*; echo $$? > $(MODEL_DIR)/$*.status; } 2>&1 | tee $(MODEL_DIR)/$*.log
 	@status=$$(cat $(MODEL_DIR)/$*.status); \
@@ -35,6 +37,27 @@ model-run-%: model/%.m | $(MODEL_DIR)
 	if [ "$$status" != 0 ] || ! grep -q "No error found" $(MODEL_DIR)/$*.log; then \
 	  echo "model: $* FAIL (see $(MODEL_DIR)/$*.log)"; exit 1; fi; \
 	echo "model: $* pass"
+endef
+
+# Check a model with the fixed rules
+model-run-%: model/%.m | $(MODEL_DIR)
+	@command -v $(RUMUR) >/dev/null || { echo "model: rumur not found (Debian package rumur)"; exit 1; }
+	@echo "model: checking $*"
+	$(call model_verify,$<)
+
+# The released levels lack the reset token, and their integration rule keeps the core out of reset while
+# the unit waits for the notice answer
+model-variant-agent_protocol_released: VARIANT_MODEL := agent_protocol
+model-variant-agent_protocol_released: VARIANT_EDIT := -e 's/^  RESET_TOKEN: true;/  RESET_TOKEN: false;/' \
+	-e 's/^  RESET_DURING_WAIT: true;/  RESET_DURING_WAIT: false;/'
+
+# Check a copy of a model with changed constants
+model-variant-%: | $(MODEL_DIR)
+	@command -v $(RUMUR) >/dev/null || { echo "model: rumur not found (Debian package rumur)"; exit 1; }
+	@echo "model: checking $* ($(VARIANT_MODEL) with changed constants)"
+	@sed $(VARIANT_EDIT) model/$(VARIANT_MODEL).m > $(MODEL_DIR)/$*.m
+	@if cmp -s model/$(VARIANT_MODEL).m $(MODEL_DIR)/$*.m; then echo "model: $* FAIL (no constant changed)"; exit 1; fi
+	$(call model_verify,$(MODEL_DIR)/$*.m)
 
 # Counterexamples: a copy of the model with changed constants must fail with the given message.
 # They run on one thread, so that the search finds the same shortest trace every time.
@@ -78,7 +101,32 @@ model-cx-case5_reset: CX_EXPECT := fill from before the core reset reached a new
 
 model-cx-case5_reset_invalidate: CX_MODEL := agent_protocol
 model-cx-case5_reset_invalidate: CX_EDIT := -e 's/^  PLAN_RESET: false;/  PLAN_RESET: true;/'
-model-cx-case5_reset_invalidate: CX_EXPECT := unexpected acknowledgement
+model-cx-case5_reset_invalidate: CX_EXPECT := data: acknowledgement of an invalidate taken as done at a notice
+
+model-cx-token_off: CX_MODEL := agent_protocol
+model-cx-token_off: CX_EDIT := -e 's/^  RESET_TOKEN: true;/  RESET_TOKEN: false;/'
+model-cx-token_off: CX_EXPECT := data: acknowledgement of an invalidate taken as done at a notice
+
+model-cx-token_off_fill: CX_MODEL := agent_protocol
+model-cx-token_off_fill: CX_EDIT := -e 's/^  RESET_TOKEN: true;/  RESET_TOKEN: false;/' \
+	-e 's/^  AGENT_INVALIDATES: true;/  AGENT_INVALIDATES: false;/'
+model-cx-token_off_fill: CX_EXPECT := unexpected fill: no waiting miss
+
+model-cx-token_bound: CX_MODEL := agent_protocol
+model-cx-token_bound: CX_EDIT := -e 's/^  RESET_BOUND: true;/  RESET_BOUND: false;/'
+model-cx-token_bound: CX_EXPECT := data: acknowledgement of an invalidate taken as done at a notice
+
+model-cx-answer_by_token: CX_MODEL := agent_protocol
+model-cx-answer_by_token: CX_EDIT := -e 's/^  ANSWER_BY_TOKEN: false;/  ANSWER_BY_TOKEN: true;/'
+model-cx-answer_by_token: CX_EXPECT := ownership: a notice answer was taken as a fill
+
+model-cx-apb_reset_token: CX_MODEL := agent_protocol
+model-cx-apb_reset_token: CX_EDIT := -e 's/^  APB_RESET_CLEARS_TOKEN: false;/  APB_RESET_CLEARS_TOKEN: true;/'
+model-cx-apb_reset_token: CX_EXPECT := deadlock: no message can move
+
+model-cx-both_resets_agent: CX_MODEL := agent_protocol
+model-cx-both_resets_agent: CX_EDIT := -e 's/^  BOTH_RESETS_KEEP_AGENT: false;/  BOTH_RESETS_KEEP_AGENT: true;/'
+model-cx-both_resets_agent: CX_EXPECT := data: acknowledgement of an invalidate taken as done at a notice
 
 model-cx-%: | $(MODEL_DIR)
 	@command -v $(RUMUR) >/dev/null || { echo "model: rumur not found (Debian package rumur)"; exit 1; }
