@@ -59,15 +59,15 @@
       "+test=workload",
       "+test=random",
       "+test=apb",
-      "+test=errors",
+      "+test=errors,wrong_token,first_access",
       "+test=full",
-      "+test=core_reset",
-      "+test=apb_reset",
+      "+test=core_reset,two_resets,three_resets,answer_255",
+      "+test=apb_reset,apb_reset_wait",
       "+test=conflicts",
       "+test=invalidate_replay",
       "+test=segment_write",
       "+test=miss_ready",
-      "+test=model_cases"
+      "+test=model_cases,reset_before_answer,invalidate_between,late_old_answer"
     ]
   },
   "spec": "doc/specification.rst",
