@@ -295,9 +295,10 @@ and the run meant to cover it is then named in brackets.
      - The token advances in the first cycle of each core reset and is
        stable before release. The notice and the compare read the same
        register.
-     - not yet covered (every bench run that resets the core, with the
-       assertion that each notice carries the token that the wait ends on;
-       the four-state reset check of the token)
+     - every testbench run that resets the core, with the check that each
+       notice carries the token that the wait ends on (``core_reset``,
+       ``two_resets``, ``three_resets``, ``answer_255``, ``apb_reset_wait``);
+       ``make check-reset-token``, the four-state check of the token
    * - R32
      - An APB reset alone that overlaps a core reset clears the token while
        an old answer is in flight, so the next notice carries the old token
@@ -309,9 +310,9 @@ and the run meant to cover it is then named in brackets.
        bits 2'b11 is an answer, never a fill, whatever its token. The
        protocol model gains the APB reset, the chip reset and the data
        check.
-     - not yet covered (the protocol model with those events; bench runs of
-       an APB reset alone during the wait and of an answer with a wrong
-       token while running)
+     - the agent protocol model with those events and its counterexamples
+       ``apb_reset_token``, ``both_resets_agent`` and ``answer_by_token``;
+       ``apb_reset_wait``, ``wrong_token``, ``late_old_answer``
    * - R33
      - Repair limited to paths through new cells misses the nets that the
        ECO loads. The compare taps the fill message's vpn bits 7:0, which
@@ -339,5 +340,4 @@ and the run meant to cover it is then named in brackets.
      - low
      - The integration notes bound the agent at fewer than 256 core resets
        between a notice and its answer.
-     - not yet covered (a bench run that holds an answer across 255 core
-       resets and ends the wait only on the latest answer)
+     - ``answer_255``

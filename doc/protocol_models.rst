@@ -448,34 +448,34 @@ full size in the runs named in the last column.
        notice and with it takes the invalidate as done. The unit drops the
        second answer, completes the invalidate and acknowledges it. With
        the token the unit drops the first answer and the invalidate.
-     - not yet covered
+     - ``reset_before_answer``
    * - ``token_off_fill``
      - The core is reset while the agent still owes the answer to the first
        notice, so it owes two answers and sends the second. The unit runs
        and sends a request for page A, which the agent takes. The core is
        reset a third time, and the agent now sends the answer to the first
        notice, which ends the wait, and then the fill for page A.
-     - not yet covered
+     - in part by ``late_old_answer`` and ``three_resets``. No run sends a fill for a request that the unit made between two resets.
    * - ``token_bound``
      - As ``token_off``, with four core resets between the first notice and
        its answer.
-     - not yet covered
+     - ``answer_255``, at the bound of 255 core resets
    * - ``answer_by_token``
      - The agent owes two answers after two core resets. It sends the answer
        to the second notice, which ends the wait, and then the answer to the
        first, which the unit takes as a fill fault for the page whose low
        number bits equal the old token.
-     - not yet covered
+     - ``late_old_answer``
    * - ``apb_reset_token``
      - After a core reset the unit loads the notice with token 1. An APB
        reset alone then clears the token. The agent answers with token 1,
        which the unit drops, and the unit waits forever.
-     - not yet covered
+     - ``apb_reset_wait``
    * - ``both_resets_agent``
      - The agent takes the notice after power-on. Both resets are asserted
        together without a reset of the agent, and the token is cleared to
        the value of the notice just taken. The rest is as in ``token_off``.
-     - not yet covered
+     - not covered: the testbench takes both resets together as a reset of the agent too, as the integration rule requires
 
 Open points
 -----------
