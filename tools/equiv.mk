@@ -81,7 +81,15 @@ EQUIV_PATCH_BUILD ?= $(EQUIV_ROOT)/build/checks/equiv_patch
 EQUIV_PATCH_MEMORY ?= 10
 EQUIV_SDC := $(EQUIV_ROOT)/constraints/vtu_func.sdc
 
-# $(call equiv_side,SIDE,RTL_DIR): reference and netlist of one side
+# Released side from the flow
+# The flow of vtu synthesizes the released RTL with the same script and constraints, and the netlist and its
+# stages come out the same on any thread count. A proof whose released side is that RTL at the flow's miss table
+# size therefore copies the flow's synthesis instead of running its own, and the flow's stamps keep it current.
+EQUIV_SHARED_GOLDEN = $(if $(and $(filter vtu,$(or $(LEVEL),vtu)),$(filter $(EQUIV_ROOT)/rtl,$(EQUIV_GOLDEN_RTL)),\
+  $(filter $(MISS_ENTRIES),$(EQUIV_PATCH_ENTRIES)),$(filter $(EQUIV_SDC),$(FLOW_FUNC_SDC))),$(EQUIV_FLOW)/synth)
+
+# $(call equiv_side,SIDE,RTL_DIR[,SYNTH_DIR]): reference and netlist of one side, the netlist copied from
+# SYNTH_DIR where one is given
 define equiv_side
 	@rm -rf $(EQUIV_PATCH_BUILD)/$(1) && mkdir -p $(EQUIV_PATCH_BUILD)/$(1)/synth
 	@echo "equiv-patch: reference and netlist of $(2) with MISS_ENTRIES=$(EQUIV_PATCH_ENTRIES)"
@@ -89,9 +97,11 @@ define equiv_side
 	  --findings $(EQUIV_PATCH_BUILD)/$(1)/ref.findings -o $(EQUIV_PATCH_BUILD)/$(1)/ref.v \
 	  $(2)/vtu_pkg.sv $(filter-out %/vtu_pkg.sv,$(sort $(wildcard $(2)/vtu*.sv))) \
 	  >$(EQUIV_PATCH_BUILD)/$(1)/ref.log 2>&1 || { tail -20 $(EQUIV_PATCH_BUILD)/$(1)/ref.log; exit 1; }
-	@env SYNTH_DIR=$(EQUIV_PATCH_BUILD)/$(1)/synth RTL_DIR=$(2) SDC_FILE=$(EQUIV_SDC) MISS_ENTRIES=$(EQUIV_PATCH_ENTRIES) \
-	  NUM_CORES=$(EQUIV_THREADS) PLATFORM_DIR=$(ASAP7) $(GATESYN) $(TOOLS_ROOT)/synth.tcl \
-	  >$(EQUIV_PATCH_BUILD)/$(1)/synth/synth.log 2>&1 || { tail -20 $(EQUIV_PATCH_BUILD)/$(1)/synth/synth.log; exit 1; }
+	$(if $(3),@echo "equiv-patch: netlist of $(2) taken from $(3)")
+	$(if $(3),@cp -r $(3)/. $(EQUIV_PATCH_BUILD)/$(1)/synth/)
+	$(if $(3),,@env SYNTH_DIR=$(EQUIV_PATCH_BUILD)/$(1)/synth RTL_DIR=$(2) SDC_FILE=$(EQUIV_SDC) \
+	  MISS_ENTRIES=$(EQUIV_PATCH_ENTRIES) NUM_CORES=$(EQUIV_THREADS) PLATFORM_DIR=$(ASAP7) $(GATESYN) $(TOOLS_ROOT)/synth.tcl \
+	  >$(EQUIV_PATCH_BUILD)/$(1)/synth/synth.log 2>&1 || { tail -20 $(EQUIV_PATCH_BUILD)/$(1)/synth/synth.log; exit 1; })
 endef
 
 # $(call equiv_run,FOLDER,WHAT): the checker in FOLDER, with its answer and time
@@ -127,8 +137,9 @@ endef
 
 .PHONY: equiv-patch equiv-patch16 equiv-patch1125 equiv-patch-case
 
-equiv-patch: $(if $(filter $(EQUIV_ROOT)/build/%,$(EQUIV_GOLDEN_RTL) $(EQUIV_PATCHED_RTL)),derivative-rtl)
-	$(call equiv_side,$(EQUIV_GOLDEN_NAME),$(EQUIV_GOLDEN_RTL))
+equiv-patch: $(if $(filter $(EQUIV_ROOT)/build/%,$(EQUIV_GOLDEN_RTL) $(EQUIV_PATCHED_RTL)),derivative-rtl) \
+  $(if $(EQUIV_SHARED_GOLDEN),$(EQUIV_SHARED_GOLDEN)/vtu.v)
+	$(call equiv_side,$(EQUIV_GOLDEN_NAME),$(EQUIV_GOLDEN_RTL),$(EQUIV_SHARED_GOLDEN))
 	$(call equiv_side,patched,$(EQUIV_PATCHED_RTL))
 	$(call equiv_netlists,$(EQUIV_GOLDEN_NAME),patched)
 	$(call equiv_cross,patched,$(EQUIV_GOLDEN_NAME))
