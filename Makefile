@@ -92,49 +92,88 @@ bench:
 	signoff run signoff/vtu.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # Checks that CI runs on every landing
-# The levels run side by side, each in order and stopping at its first failure. What they share, the derived
-# kit files, the derivatives' RTL copies, the cell models and the grade's netlist, which the compact outline
-# places too, is made first. The speed grade's RTL is that of vtu_miss16, so its coverage and mutants are left to
-# its whole sign-off. The compact outline has the grade's RTL, so its bench is the grade's.
-test:
-	$(MAKE) kit-update derivative-rtl $(CELL_MODELS)/done
-	$(MAKE) synth-netlist $(GRADE) NUM_CORES=8
-	$(MAKE) -j4 --output-sync=recurse test-vtu test-vtu_miss16 test-vtu_1125 test-vtu_1125_compact
+# Each level's checks run in chains side by side, each chain in order and stopping at its first failure: the
+# sign-off's function checks with the RTL checks, the flow to placement with the checks of the placed design, and
+# for the 16-entry derivative the proofs of its patches. What chains share is made once, as a prerequisite of the
+# chains that read it: the derived kit files, which the derivatives' flows and sign-off configurations read; the
+# netlist of vtu, which the patch proof also takes as its released side; the placed database of vtu; and the
+# grade's netlist, which the compact outline places too. The derivatives' RTL copies and the cell models are made
+# first. The speed grade's RTL is that of vtu_miss16, so its coverage and mutants are left to its whole sign-off.
+# The compact outline has the grade's RTL, so its bench is the grade's.
+TEST_JOBS ?= 12
+TEST_CHAINS := test-vtu-bench test-vtu-layout test-vtu-kit test-vtu_miss16-bench test-vtu_miss16-patches \
+  test-vtu_miss16-layout test-vtu_1125-bench test-vtu_1125-layout test-vtu_1125_compact-layout
+.PHONY: $(TEST_CHAINS) test-kit-update test-vtu-synthesis test-vtu-placement test-grade-synthesis
 
-test-vtu:
+test:
+	$(MAKE) derivative-rtl $(CELL_MODELS)/done
+	$(MAKE) -j$(TEST_JOBS) --output-sync=recurse test-vtu test-vtu_miss16 test-vtu_1125 test-vtu_1125_compact
+
+test-vtu: test-vtu-bench test-vtu-layout test-vtu-kit
+test-vtu_miss16: test-vtu_miss16-bench test-vtu_miss16-patches test-vtu_miss16-layout
+test-vtu_1125: test-vtu_1125-bench test-vtu_1125-layout
+test-vtu_1125_compact: test-vtu_1125_compact-layout
+
+# Shared inputs
+test-kit-update:
+	$(MAKE) kit-update
+
+test-vtu-synthesis:
+	$(MAKE) synth-netlist NUM_CORES=8
+
+test-vtu-placement: test-vtu-synthesis
+	$(MAKE) place NUM_CORES=8
+
+test-grade-synthesis: test-kit-update
+	$(MAKE) synth-netlist $(GRADE) NUM_CORES=8
+
+# vtu
+test-vtu-bench:
 	signoff run signoff/vtu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j 6
-	$(MAKE) place
+	$(MAKE) check-reset-state check-reset-state-case check-tag-page-size check-tag-page-size-case
+
+test-vtu-layout: test-vtu-placement
 	$(MAKE) check-place
 	$(MAKE) equiv
 	signoff run signoff/vtu.toml --early $(BUILD)/flow/3_place.def --out $(BUILD)/signoff/early
 	$(MAKE) check-floorplan check-floorplan-case
-	$(MAKE) check-reset-state check-reset-state-case check-tag-page-size check-tag-page-size-case
 	$(MAKE) check-utilization check-slvt check-cells check-scan
 	$(MAKE) check-place-case check-utilization-case check-slvt-case check-cells-case check-scan-case
+
+test-vtu-kit: test-kit-update
 	$(MAKE) check-kit-update check-kit-update-case check-banned-case check-eco-share-case
 
-test-vtu_miss16:
+# vtu_miss16
+test-vtu_miss16-bench: test-kit-update derivative-rtl
 	signoff run signoff/vtu_miss16.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_miss16 -j 6
+	$(MAKE) check-reset-state check-tag-page-size $(MISS16)
+
+test-vtu_miss16-patches: test-vtu-synthesis
 	$(MAKE) check-miss-entries-case
 	$(MAKE) equiv-patch equiv-patch-case
+
+test-vtu_miss16-layout: test-kit-update
 	$(MAKE) place $(MISS16) NUM_CORES=4
 	$(MAKE) check-place $(MISS16)
 	$(MAKE) equiv $(MISS16)
 	signoff run signoff/vtu_miss16.toml --early $(BUILD)/vtu_miss16/flow/3_place.def --out $(BUILD)/signoff/early_miss16
-	$(MAKE) check-floorplan check-reset-state check-tag-page-size check-utilization check-slvt check-cells check-scan \
-	  $(MISS16)
+	$(MAKE) check-floorplan check-utilization check-slvt check-cells check-scan $(MISS16)
 
-test-vtu_1125:
+# vtu_1125
+test-vtu_1125-bench: test-kit-update derivative-rtl
 	signoff run signoff/vtu_1125.toml --only lock,design,bench --out $(BUILD)/signoff/ci_1125 -j 3
 	$(MAKE) equiv-patch1125 EQUIV_THREADS=2
+	$(MAKE) check-reset-state check-tag-page-size $(GRADE)
+
+test-vtu_1125-layout: test-grade-synthesis
 	$(MAKE) place $(GRADE) NUM_CORES=3
 	$(MAKE) check-place $(GRADE)
 	$(MAKE) equiv $(GRADE) EQUIV_THREADS=2
 	signoff run signoff/vtu_1125.toml --early $(BUILD)/vtu_1125/flow/3_place.def --out $(BUILD)/signoff/early_1125
-	$(MAKE) check-floorplan check-reset-state check-tag-page-size check-utilization check-slvt check-cells check-scan \
-	  $(GRADE)
+	$(MAKE) check-floorplan check-utilization check-slvt check-cells check-scan $(GRADE)
 
-test-vtu_1125_compact:
+# vtu_1125_compact
+test-vtu_1125_compact-layout: test-grade-synthesis
 	$(MAKE) place $(COMPACT) NUM_CORES=3
 	$(MAKE) check-place $(COMPACT)
 	$(MAKE) equiv $(COMPACT) EQUIV_THREADS=2

@@ -89,15 +89,24 @@ You need the installed `signoff` command, which is the project's sign-off, OpenR
 ASAP7 platform, ImageMagick's `convert` for the layout pictures, and the tools that the readme in `tools/`
 lists with the step that each one runs.
 
-`make test` is the test command, and `.ci/run` installs what it needs and calls it. It runs four lanes side by
-side after the kit update, the derivatives' RTL copies and the grade's netlist:
+`make test` is the test command, and `.ci/run` installs what it needs and calls it. After the derivatives' RTL
+copies and the cell models, it runs nine chains side by side, each in order and stopping at its first failure.
+A chain waits only for the shared inputs that it reads, each made once: the kit update, the netlist and placed
+database of `vtu`, and the grade's netlist.
 
-| Lane | What CI runs |
-|---|---|
-| `vtu` | Sign-off lock, design, bench, coverage and mutants; flow to placement; equivalence; early sign-off; own checks and their bad-input cases; kit-update checks |
-| `vtu_miss16` | The same on the derivative, and the proof of its patches against the released RTL |
-| `vtu_1125` | Lock, design and bench at 888 ps; the proof of its RTL against the derivative's; flow to placement, equivalence, early sign-off and own checks |
-| `vtu_1125_compact` | Flow to placement, equivalence, early sign-off, floorplan and own checks, and the start-utilization and floorplan checks failing on the grade's outline; its bench is the grade's |
+| Chain | What CI runs | Waits for |
+|---|---|---|
+| `test-vtu-bench` | Sign-off lock, design, bench, coverage and mutants; reset state and cached page sizes with their bad-input cases | |
+| `test-vtu-layout` | Placement checks, equivalence, early sign-off, floorplan and own checks of the placed design with their bad-input cases | `vtu` placed |
+| `test-vtu-kit` | Kit-update checks, and the banned-cell and ECO-share checks failing on their bad inputs | kit update |
+| `test-vtu_miss16-bench` | The function checks of `test-vtu-bench` on the derivative | kit update |
+| `test-vtu_miss16-patches` | The derivative's bench failing on the 8-entry RTL, and the proof of its patches against the released RTL, whose netlist is that of `vtu` | `vtu`'s netlist |
+| `test-vtu_miss16-layout` | Flow to placement, equivalence, early sign-off and own checks | kit update |
+| `test-vtu_1125-bench` | Lock, design and bench at 888 ps, the proof of its RTL against the derivative's, reset state and cached page sizes | kit update |
+| `test-vtu_1125-layout` | Flow to placement, equivalence, early sign-off and own checks | grade's netlist |
+| `test-vtu_1125_compact-layout` | The same on the compact outline, and the start-utilization and floorplan checks failing on the grade's outline; its bench is the grade's | grade's netlist |
+
+`make -j test-vtu` (or `test-vtu_miss16`, `test-vtu_1125`, `test-vtu_1125_compact`) runs the chains of one level.
 
 CI passed on the whole machine in 21.4 minutes at commit dd774e7 with the four lanes, over its aim of 20
 minutes; it took 20.9 minutes with three lanes at a8adcf9. It also passed at c59f543 in 27.4 minutes beside a
