@@ -19,8 +19,8 @@ THREADS ?= 8
 -include eco/vtu_token_eco/token.mk
 -include eco/vtu_token_eco/bench.mk
 
-.PHONY: help test test-vtu test-vtu_miss16 test-vtu_1125 test-vtu_1125_compact bench early signoff signoff-frozen \
-  signoff-miss16 signoff-grade
+.PHONY: help test test-vtu test-vtu_miss16 test-vtu_1125 test-vtu_1125_compact test-vtu_token_eco bench early signoff \
+  signoff-frozen signoff-eco signoff-token signoff-miss16 signoff-grade
 
 help:
 	@echo "make test      checks that CI runs on every level (lock, design, bench, flow to placement, equivalence,"
@@ -31,16 +31,20 @@ help:
 	@echo "               vtu_1125_compact"
 	@echo "make views     hand-off views of a level; make check-views reads them back"
 	@echo "make eco-all   the kit-update ECO of build/flow into build/eco, with timing before and after"
+	@echo "make token-eco-all"
+	@echo "               the reset-token ECO of build/eco into build/vtu_token_eco/eco"
 	@echo "make signoff   every level from a clean checkout to GDS, the sign-offs, the own checks and the views"
 
 # Every level to GDS, the sign-offs, the own checks and the hand-off views
-# Three chains run side by side, since no chain needs another's database: the frozen design and the kit-update ECO
-# on its database; the 16-entry derivative on the updated kit; and its 1.125 GHz grade, then the grade's compact
-# outline, which places the grade's netlist. The derived kit files, the derivatives' RTL copies and the cell models
-# are made first. Each chain runs every part even when one fails, so that one run reports every miss.
-# SIGNOFF_ARGS=--release applies the release bars. The flows keep THREADS (8), the count at which the released
-# levels were built, so that they rebuild byte for byte. The sign-offs share the 15 cores: six for the grade's
-# chain, which has the most to do, five for the frozen design's and four for the derivative's.
+# Three chains run side by side, since no chain needs another's database: the frozen design, the kit-update ECO
+# on its database and the reset-token ECO on the kit-update ECO's; the 16-entry derivative on the updated kit; and
+# its 1.125 GHz grade, then the grade's compact outline, which places the grade's netlist. Once the kit-update ECO
+# is built, its sign-off and the reset-token ECO go on side by side. The derived kit files, the derivatives' RTL
+# copies and the cell models are made first. Each chain runs every part even when one fails, so that one run
+# reports every miss. SIGNOFF_ARGS=--release applies the release bars. The flows keep THREADS (8), the count at
+# which the released levels were built, so that they rebuild byte for byte, and the reset-token ECO its own six.
+# The sign-offs share the 15 cores: six for the grade's chain, which has the most to do, five for each of the
+# frozen design's and four for the derivative's.
 SIGNOFF_THREADS_FROZEN ?= 5
 SIGNOFF_THREADS_MISS16 ?= 4
 SIGNOFF_THREADS_GRADE ?= 6
@@ -51,6 +55,7 @@ GRADE = LEVEL=vtu_1125
 GRADE_FINAL = ECO_FINAL_DEF=$(abspath $(BUILD)/vtu_1125/flow/6_final.def)
 COMPACT = LEVEL=vtu_1125_compact
 COMPACT_FINAL = ECO_FINAL_DEF=$(abspath $(BUILD)/vtu_1125_compact/flow/6_final.def)
+TOKEN = LEVEL=vtu_token_eco
 signoff_run = signoff run -j $(1) $(SIGNOFF_ARGS)
 signoff:
 	$(MAKE) kit-update derivative-rtl $(CELL_MODELS)/done
@@ -62,9 +67,24 @@ signoff-frozen:
 	$(call signoff_run,$(SIGNOFF_THREADS_FROZEN)) signoff/vtu.toml --out $(BUILD)/signoff/vtu || status=1; \
 	$(MAKE) -k checks check-port-clock || status=1; \
 	$(MAKE) eco-all ECO_THREADS=$(THREADS) || status=1; \
+	$(MAKE) -j2 signoff-eco signoff-token || status=1; \
+	exit $$status
+
+signoff-eco:
+	status=0; \
 	$(call signoff_run,$(SIGNOFF_THREADS_FROZEN)) signoff/vtu_eco.toml --out $(BUILD)/signoff/vtu_eco || status=1; \
 	$(MAKE) -k check-banned check-eco-share check-slvt check-scan $(ECO_CHECK_LAYOUT) || status=1; \
 	$(MAKE) views check-views || status=1; \
+	exit $$status
+
+signoff-token:
+	status=0; \
+	$(MAKE) token-eco-all || status=1; \
+	$(MAKE) synth-netlist $(TOKEN) NUM_CORES=$(THREADS) || status=1; \
+	$(call signoff_run,$(SIGNOFF_THREADS_FROZEN)) signoff/vtu_token_eco.toml --out $(BUILD)/signoff/vtu_token_eco || status=1; \
+	$(MAKE) -k token-checks equiv-token || status=1; \
+	$(MAKE) -k check-reset-state check-reset-token $(TOKEN) || status=1; \
+	$(MAKE) views check-views $(TOKEN) || status=1; \
 	exit $$status
 
 signoff-miss16:
@@ -100,19 +120,22 @@ bench:
 # grade's netlist, which the compact outline places too. The derivatives' RTL copies and the cell models are made
 # first. The speed grade's RTL is that of vtu_miss16, so its coverage and mutants are left to its whole sign-off.
 # The compact outline has the grade's RTL, so its bench is the grade's.
-TEST_JOBS ?= 12
+TEST_JOBS ?= 14
 TEST_CHAINS := test-vtu-bench test-vtu-layout test-vtu-kit test-vtu_miss16-bench test-vtu_miss16-patches \
-  test-vtu_miss16-layout test-vtu_1125-bench test-vtu_1125-layout test-vtu_1125_compact-layout
+  test-vtu_miss16-layout test-vtu_1125-bench test-vtu_1125-layout test-vtu_1125_compact-layout \
+  test-vtu_token_eco-bench test-vtu_token_eco-layout
 .PHONY: $(TEST_CHAINS) test-kit-update test-vtu-synthesis test-vtu-placement test-grade-synthesis
 
 test:
 	$(MAKE) derivative-rtl $(CELL_MODELS)/done
-	$(MAKE) -j$(TEST_JOBS) --output-sync=recurse test-vtu test-vtu_miss16 test-vtu_1125 test-vtu_1125_compact
+	$(MAKE) -j$(TEST_JOBS) --output-sync=recurse test-vtu test-vtu_miss16 test-vtu_1125 test-vtu_1125_compact \
+	  test-vtu_token_eco
 
 test-vtu: test-vtu-bench test-vtu-layout test-vtu-kit
 test-vtu_miss16: test-vtu_miss16-bench test-vtu_miss16-patches test-vtu_miss16-layout
 test-vtu_1125: test-vtu_1125-bench test-vtu_1125-layout
 test-vtu_1125_compact: test-vtu_1125_compact-layout
+test-vtu_token_eco: test-vtu_token_eco-bench test-vtu_token_eco-layout
 
 # Shared inputs
 test-kit-update:
@@ -181,3 +204,15 @@ test-vtu_1125_compact-layout: test-grade-synthesis
 	  --out $(BUILD)/signoff/early_1125_compact
 	$(MAKE) check-floorplan check-utilization check-slvt check-cells check-scan $(COMPACT)
 	$(MAKE) check-utilization-outline-case check-floorplan-outline-case $(COMPACT)
+
+# vtu_token_eco
+# The level's netlist is vtu_eco's with the ECO's netlist script run on it. CI runs that script on the database
+# that vtu's chain places, so that a patch that breaks the script's queries fails here.
+test-vtu_token_eco-bench: test-kit-update derivative-rtl
+	signoff run signoff/vtu_token_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_token -j 6
+	$(MAKE) token-bench-old
+	$(MAKE) check-reset-state check-reset-token check-reset-token-case $(TOKEN)
+
+test-vtu_token_eco-layout: test-vtu-placement test-kit-update
+	$(MAKE) synth-netlist $(TOKEN) NUM_CORES=4
+	$(MAKE) token-ci token-ci-case
