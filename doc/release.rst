@@ -1,6 +1,54 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 adds ``vtu_token_eco``, which removes the agent protocol's one
+known weakness. The reset notice now carries an 8-bit token, and the wait
+after a core reset ends only on the answer that echoes it, so the chip may
+reset the core at any time, also before the agent has answered an earlier
+notice. The change is a functional ECO on the routed database of
+``vtu_eco``, at 941 ps on the updated kit. It adds 83 cells, 0.12% of the
+design, moves none, and keeps every port, pin, clock, timing budget and the
+outline. Released levels keep their RTL, scripts, testbench and databases:
+``make signoff`` rebuilds them byte for byte, and builds and signs off the
+ECO after ``vtu_eco``. The commit of the release is named in the
+repository's README.
+
+The RTL change is a patch in ``eco/`` on a copy of release 1.0's RTL, and
+the testbench change a patch on a copy of the testbench. The ECO's netlist
+script finds every cell and net by name and adds the delta, which is
+placed beside the miss table and routed on the touched nets alone. Its
+netlist is proved equal to the patched RTL. CI runs the same script on the
+placed database of ``vtu``, so a patch that breaks its queries fails there.
+
+The agent must echo the token, and fewer than 256 core resets may lie
+between a notice and the unit taking its answer. The two resets may be
+asserted together only when the agent is reset too.
+The integration notes give these rules, and the interface document the
+token's fields.
+
+Corrections:
+
+* The views' readback gives no input delay to a port under a path
+  exception, whose asynchronous path the comparison leaves out anyway. The
+  token's APB reset synchronizer on ``clk`` had made it ask for a relation
+  between ``clk`` and ``apb_clk``.
+* CI runs in chains that wait only for the inputs they read, and the patch
+  proof takes ``vtu``'s netlist as its released side.
+
+Known limitations of ``vtu_token_eco``:
+
+* The limitations of ``vtu_eco`` hold, except the core-reset spacing.
+* The two synchronizer flops of the APB reset on ``clk`` are outside the scan
+  chains, while the design's other synchronizer flops are scan flops.
+* An overlap of the two resets clears the token. The unit cannot tell it
+  from a chip reset (see the integration notes).
+
+The released levels keep the rule that the chip does not assert ``rst_n``
+again until the unit has taken the answer to the previous notice.
+
 Release 1.3
 -----------
 

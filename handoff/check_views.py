@@ -394,7 +394,7 @@ def netlist_ports(path, design):
     return ports
 
 
-def write_wrapper(netlist, sdc, verilog, constraints):
+def write_wrapper(netlist, sdc, verilog, constraints, excepted):
     ports = netlist_ports(netlist, DESIGN)
     with open(verilog, "w") as handle:
         handle.write(f"module {DESIGN}_wrapper ({', '.join(name for _, _, name in ports)});\n")
@@ -405,7 +405,8 @@ def write_wrapper(netlist, sdc, verilog, constraints):
 
     # Give each port a zero delay on the clock of its budget
     # The model's delays are nominal, while its checks hold the block's derates. The block's design-wide derates
-    # are therefore applied, as the top applies its own.
+    # are therefore applied, as the top applies its own. A port under a path exception is not compared and gets no
+    # delay, since without its exception an asynchronous input would ask for a relation between unrelated clocks.
     settings = []
     delays = {}
     for command in sdc_commands(sdc):
@@ -415,7 +416,7 @@ def write_wrapper(netlist, sdc, verilog, constraints):
         elif words[0] in ("set_input_delay", "set_output_delay"):
             clock = re.search(r"-clock \[get_clocks \{([^}]+)\}\]", command)
             for port in re.findall(r"\[get_ports \{([^}]+)\}\]\s*$", command):
-                if clock:
+                if clock and port not in excepted:
                     delays.setdefault((words[0], port), set()).add(clock.group(1))
     with open(constraints, "w") as handle:
         handle.write("\n".join(settings) + "\nset_propagated_clock [all_clocks]\n")
@@ -591,7 +592,7 @@ def main():
     excepted = excepted_ports(func_sdc)
     wrapper = os.path.join(args.work, "wrapper.v")
     wrapper_sdc = os.path.join(args.work, "wrapper.sdc")
-    count = write_wrapper(os.path.join(views, f"{DESIGN}.v"), func_sdc, wrapper, wrapper_sdc)
+    count = write_wrapper(os.path.join(views, f"{DESIGN}.v"), func_sdc, wrapper, wrapper_sdc, excepted)
     step(f"wrapper of the model with {count} ports in {wrapper}")
 
     # Load both modes' constraints at every corner
