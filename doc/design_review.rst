@@ -321,8 +321,8 @@ and the run meant to cover it is then named in brackets.
      - Repair and a before-and-after slack report cover every path through
        a new cell or through a net that the ECO loads or routes again. A
        costly tap gets a small buffer beside its driver.
-     - not yet covered (the ECO record's slack table at SS and FF, and the
-       sign-off's setup and hold)
+     - run t1: the table of those paths before and after at SS and FF, and
+       eight tap buffers; the sign-off's setup and hold
    * - R34
      - CI never built the level's real netlist, which is ``vtu_eco``'s
        final netlist plus the ECO script. A patch that renames a register
@@ -331,8 +331,9 @@ and the run meant to cover it is then named in brackets.
      - CI runs the ECO's netlist script on the netlist that ``vtu``'s lane
        places, proves the result equal to the patched RTL and runs the
        early sign-off on it.
-     - not yet covered (the CI lane, seen to fail once on a renamed
-       register)
+     - CI's ``test-vtu_token_eco-layout`` chain (``make token-ci``), and
+       ``make token-ci-case``, in which the script stops on a renamed
+       ``awaiting_answer``
    * - R35
      - The token repeats after 256 core resets, not 256 notices. A burst of
        short core resets while the agent holds an answer back brings the
