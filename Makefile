@@ -38,16 +38,18 @@ help:
 # Every level to GDS, the sign-offs, the own checks and the hand-off views
 # Three chains run side by side, since no chain needs another's database: the frozen design, the kit-update ECO
 # on its database and the reset-token ECO on the kit-update ECO's; the 16-entry derivative on the updated kit; and
-# its 1.125 GHz grade, then the grade's compact outline, which places the grade's netlist. Once the kit-update ECO
-# is built, its sign-off and the reset-token ECO go on side by side. The derived kit files, the derivatives' RTL
-# copies and the cell models are made first. Each chain runs every part even when one fails, so that one run
-# reports every miss. SIGNOFF_ARGS=--release applies the release bars. The flows keep THREADS (8), the count at
-# which the released levels were built, so that they rebuild byte for byte, and the reset-token ECO its own six.
-# The sign-offs share the 15 cores: six for the grade's chain, which has the most to do, five for each of the
-# frozen design's and four for the derivative's.
+# its 1.125 GHz grade, then the grade's compact outline, which places the grade's netlist. The derived kit files,
+# the derivatives' RTL copies and the cell models are made first. Each chain runs every part even when one fails,
+# so that one run reports every miss. SIGNOFF_ARGS=--release applies the release bars. The flows keep THREADS (8),
+# the count at which the released levels were built, so that they rebuild byte for byte, and the reset-token ECO
+# its own six. The sign-offs share the 15 cores: six for the grade's chain, which has the most to do, five for the
+# frozen design's and four for the derivative's. The reset-token ECO's sign-off comes last, when the derivative's
+# chain is done, and takes eight. Each chain runs one sign-off at a time, because three take up to 46 of the 48 GB,
+# and a fourth beside them ran the machine out of memory.
 SIGNOFF_THREADS_FROZEN ?= 5
 SIGNOFF_THREADS_MISS16 ?= 4
 SIGNOFF_THREADS_GRADE ?= 6
+SIGNOFF_THREADS_TOKEN ?= 8
 ECO_CHECK_LAYOUT = CHECK_LAYOUT=$(BUILD)/eco/6_final.def SCAN_ODB=$(abspath $(BUILD)/eco/6_final.odb)
 MISS16 = LEVEL=vtu_miss16
 MISS16_FINAL = ECO_FINAL_DEF=$(abspath $(BUILD)/vtu_miss16/flow/6_final.def)
@@ -67,7 +69,10 @@ signoff-frozen:
 	$(call signoff_run,$(SIGNOFF_THREADS_FROZEN)) signoff/vtu.toml --out $(BUILD)/signoff/vtu || status=1; \
 	$(MAKE) -k checks check-port-clock || status=1; \
 	$(MAKE) eco-all ECO_THREADS=$(THREADS) || status=1; \
-	$(MAKE) -j2 signoff-eco signoff-token || status=1; \
+	$(MAKE) token-eco-all || status=1; \
+	$(MAKE) synth-netlist $(TOKEN) NUM_CORES=$(THREADS) || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) signoff-token || status=1; \
 	exit $$status
 
 signoff-eco:
@@ -79,9 +84,7 @@ signoff-eco:
 
 signoff-token:
 	status=0; \
-	$(MAKE) token-eco-all || status=1; \
-	$(MAKE) synth-netlist $(TOKEN) NUM_CORES=$(THREADS) || status=1; \
-	$(call signoff_run,$(SIGNOFF_THREADS_FROZEN)) signoff/vtu_token_eco.toml --out $(BUILD)/signoff/vtu_token_eco || status=1; \
+	$(call signoff_run,$(SIGNOFF_THREADS_TOKEN)) signoff/vtu_token_eco.toml --out $(BUILD)/signoff/vtu_token_eco || status=1; \
 	$(MAKE) -k token-checks equiv-token || status=1; \
 	$(MAKE) -k check-reset-state check-reset-token $(TOKEN) || status=1; \
 	$(MAKE) views check-views $(TOKEN) || status=1; \
