@@ -42,14 +42,13 @@ help:
 # the derivatives' RTL copies and the cell models are made first. Each chain runs every part even when one fails,
 # so that one run reports every miss. SIGNOFF_ARGS=--release applies the release bars. The flows keep THREADS (8),
 # the count at which the released levels were built, so that they rebuild byte for byte, and the reset-token ECO
-# its own six. The sign-offs share the 15 cores: six for the grade's chain, which has the most to do, five for the
-# frozen design's and four for the derivative's. The reset-token ECO's sign-off comes last, when the derivative's
-# chain is done, and takes eight. Each chain runs one sign-off at a time, because three take up to 46 of the 48 GB,
-# and a fourth beside them ran the machine out of memory.
-SIGNOFF_THREADS_FROZEN ?= 5
-SIGNOFF_THREADS_MISS16 ?= 4
-SIGNOFF_THREADS_GRADE ?= 6
-SIGNOFF_THREADS_TOKEN ?= 8
+# its own six.
+# No more than two sign-offs run at once, on seven threads each, because three took all 48 GB and the kernel
+# stopped one. The frozen design's chain holds one slot, and the derivative's and the grade's chains take turns
+# on the other.
+SIGNOFF_THREADS ?= 7
+SIGNOFF_SLOT_FROZEN := 1
+SIGNOFF_SLOT_DERIVED := 2
 ECO_CHECK_LAYOUT = CHECK_LAYOUT=$(BUILD)/eco/6_final.def SCAN_ODB=$(abspath $(BUILD)/eco/6_final.odb)
 MISS16 = LEVEL=vtu_miss16
 MISS16_FINAL = ECO_FINAL_DEF=$(abspath $(BUILD)/vtu_miss16/flow/6_final.def)
@@ -58,7 +57,7 @@ GRADE_FINAL = ECO_FINAL_DEF=$(abspath $(BUILD)/vtu_1125/flow/6_final.def)
 COMPACT = LEVEL=vtu_1125_compact
 COMPACT_FINAL = ECO_FINAL_DEF=$(abspath $(BUILD)/vtu_1125_compact/flow/6_final.def)
 TOKEN = LEVEL=vtu_token_eco
-signoff_run = signoff run -j $(1) $(SIGNOFF_ARGS)
+signoff_run = mkdir -p $(BUILD)/signoff && flock $(BUILD)/signoff/.slot$(1) signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 signoff:
 	$(MAKE) kit-update derivative-rtl $(CELL_MODELS)/done
 	$(MAKE) -j3 signoff-frozen signoff-miss16 signoff-grade
@@ -66,7 +65,7 @@ signoff:
 signoff-frozen:
 	status=0; \
 	$(MAKE) final layout-picture NUM_CORES=$(THREADS) || status=1; \
-	$(call signoff_run,$(SIGNOFF_THREADS_FROZEN)) signoff/vtu.toml --out $(BUILD)/signoff/vtu || status=1; \
+	$(call signoff_run,$(SIGNOFF_SLOT_FROZEN)) signoff/vtu.toml --out $(BUILD)/signoff/vtu || status=1; \
 	$(MAKE) -k checks check-port-clock || status=1; \
 	$(MAKE) eco-all ECO_THREADS=$(THREADS) || status=1; \
 	$(MAKE) token-eco-all || status=1; \
@@ -77,14 +76,14 @@ signoff-frozen:
 
 signoff-eco:
 	status=0; \
-	$(call signoff_run,$(SIGNOFF_THREADS_FROZEN)) signoff/vtu_eco.toml --out $(BUILD)/signoff/vtu_eco || status=1; \
+	$(call signoff_run,$(SIGNOFF_SLOT_FROZEN)) signoff/vtu_eco.toml --out $(BUILD)/signoff/vtu_eco || status=1; \
 	$(MAKE) -k check-banned check-eco-share check-slvt check-scan $(ECO_CHECK_LAYOUT) || status=1; \
 	$(MAKE) views check-views || status=1; \
 	exit $$status
 
 signoff-token:
 	status=0; \
-	$(call signoff_run,$(SIGNOFF_THREADS_TOKEN)) signoff/vtu_token_eco.toml --out $(BUILD)/signoff/vtu_token_eco || status=1; \
+	$(call signoff_run,$(SIGNOFF_SLOT_FROZEN)) signoff/vtu_token_eco.toml --out $(BUILD)/signoff/vtu_token_eco || status=1; \
 	$(MAKE) -k token-checks equiv-token || status=1; \
 	$(MAKE) -k check-reset-state check-reset-token $(TOKEN) || status=1; \
 	$(MAKE) views check-views $(TOKEN) || status=1; \
@@ -93,7 +92,7 @@ signoff-token:
 signoff-miss16:
 	status=0; \
 	$(MAKE) final layout-picture $(MISS16) NUM_CORES=$(THREADS) || status=1; \
-	$(call signoff_run,$(SIGNOFF_THREADS_MISS16)) signoff/vtu_miss16.toml --out $(BUILD)/signoff/vtu_miss16 || status=1; \
+	$(call signoff_run,$(SIGNOFF_SLOT_DERIVED)) signoff/vtu_miss16.toml --out $(BUILD)/signoff/vtu_miss16 || status=1; \
 	$(MAKE) -k checks check-port-clock check-banned $(MISS16) $(MISS16_FINAL) || status=1; \
 	$(MAKE) views check-views $(MISS16) || status=1; \
 	exit $$status
@@ -101,11 +100,11 @@ signoff-miss16:
 signoff-grade:
 	status=0; \
 	$(MAKE) final layout-picture $(GRADE) NUM_CORES=$(THREADS) || status=1; \
-	$(call signoff_run,$(SIGNOFF_THREADS_GRADE)) signoff/vtu_1125.toml --out $(BUILD)/signoff/vtu_1125 || status=1; \
+	$(call signoff_run,$(SIGNOFF_SLOT_DERIVED)) signoff/vtu_1125.toml --out $(BUILD)/signoff/vtu_1125 || status=1; \
 	$(MAKE) -k checks check-port-clock check-banned $(GRADE) $(GRADE_FINAL) || status=1; \
 	$(MAKE) views check-views $(GRADE) || status=1; \
 	$(MAKE) final layout-picture $(COMPACT) NUM_CORES=$(THREADS) || status=1; \
-	$(call signoff_run,$(SIGNOFF_THREADS_GRADE)) signoff/vtu_1125_compact.toml --out $(BUILD)/signoff/vtu_1125_compact || status=1; \
+	$(call signoff_run,$(SIGNOFF_SLOT_DERIVED)) signoff/vtu_1125_compact.toml --out $(BUILD)/signoff/vtu_1125_compact || status=1; \
 	$(MAKE) -k checks check-port-clock check-banned $(COMPACT) $(COMPACT_FINAL) || status=1; \
 	$(MAKE) views check-views $(COMPACT) || status=1; \
 	exit $$status
