@@ -35,5 +35,5 @@ timer warned 34 times that ``clk`` and ``apb_clk`` have no common period. The re
 that it leaves out of the comparison under a path exception since commit 16eb250, and then passed (SS 1.57 ps,
 FF 1.28 ps), as did ``vtu``'s views again (SS 1.60 ps, FF 1.28 ps).
 
-Fix for the release run: each chain of ``make signoff`` now runs one sign-off at a time, so the reset-token
-ECO's sign-off follows ``vtu_eco``'s instead of running beside it (commit 93d067f).
+Fix for the release run: the reset-token ECO's sign-off follows ``vtu_eco``'s instead of running beside it
+(commit 93d067f), and no more than two sign-offs run at once (commit 7c81948, see run s9).
