@@ -86,5 +86,12 @@ proof in 7 s, and the early sign-off passed. ``make token-ci-case`` renamed ``aw
 that database, and the script stopped with "0 registers are named u_miss_table.awaiting_answer, the delta
 needs exactly one". ``make token-eco-all`` takes about 5.5 minutes.
 
+A probe of R34 at commit 7c81948: a copy of the patched RTL with ``awaiting_answer`` renamed ``answer_wait``
+was synthesized, and the CI variant's netlist, which keeps the old name, was proved against it register by
+register. The checker paired the register by its logic and answered equivalent in 20 s. A rename inside the
+reset-token patch therefore leaves the lane passing, rightly, since the script queries the released netlist,
+whose names that patch cannot change. What breaks the script is a register missing from the netlist that it
+runs on, and ``make token-ci-case`` shows the lane stopping then.
+
 Not run here: the gate-level bench on the ECO's netlist, which the whole sign-off runs (run t2). A rebuild
 gave the same DEF and netlist, but a GDS with other bytes.
