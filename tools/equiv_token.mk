@@ -32,8 +32,9 @@ endef
 
 # Reference of the patched RTL and the reference netlist, both without the scan outputs
 # The reference netlist ties the scan outputs low, so they are cut off it as the layout's are.
+# Each rule removes only its own files, since the two are made side by side under make -j and share the folder.
 $(TOKEN_EQUIV_REFERENCE)/ref.v: $(TOKEN_EQUIV_SOURCES)
-	@rm -rf $(@D) && mkdir -p $(@D)
+	@mkdir -p $(@D) && rm -f $@ $@.new $@.boxes $@.new.boxes $(@D)/ref.findings $(@D)/ref.log
 	@echo "equiv-token: reference from $(TOKEN_EQUIV_RTL) with MISS_ENTRIES=$(TOKEN_EQUIV_ENTRIES)"
 	@$(GATESYN) ref --top vtu -G MISS_ENTRIES=$(TOKEN_EQUIV_ENTRIES) $(addprefix --lib ,$(EQUIV_REFERENCE_LIBS)) \
 	  --remove-port scan_out --findings $(@D)/ref.findings -o $@.new $(TOKEN_EQUIV_SOURCES) \
