@@ -60,3 +60,9 @@ s8,328723f clean-checkout release 1.3 run: vtu_1125,16,signoff,67007,73344,52.0,
 s8,328723f clean-checkout release 1.3 run: vtu_1125_compact,16,signoff,67007,73332,60.2,63,23.5,0.0,10.2,,0,43298,s8.rst
 t1,e1 with the reset-token ECO: 83 cells added,8,gds,57171,62822,51.9,54,16.8,0.0,9.1,,0,47470,t1.rst
 t2,1fdbbba first whole sign-off of vtu_token_eco: stopped for want of memory before a verdict,8,signoff,57171,62822,51.9,54,16.9,0.0,9.5,,,47470,t2.rst
+s9,3c36447 clean-checkout release 1.4 run: frozen design,8,signoff,57171,62822,51.9,54,22.5,0.0,7.9,,0,47470,s9.rst
+s9,3c36447 clean-checkout release 1.4 run: ECO,8,signoff,57171,62822,51.9,54,16.9,0.0,8.9,,0,47470,s9.rst
+s9,3c36447 clean-checkout release 1.4 run: vtu_token_eco failed the record check (no recorded row),8,signoff,57171,62822,51.9,54,16.9,0.0,9.5,,0,47470,s9.rst
+s9,3c36447 clean-checkout release 1.4 run: vtu_miss16,16,signoff,67287,73362,51.9,54,30.4,0.0,10.3,,0,50007,s9.rst
+s9,3c36447 clean-checkout release 1.4 run: vtu_1125,16,signoff,67007,73344,52.0,54,31.1,0.0,9.2,,0,50016,s9.rst
+s9,3c36447 clean-checkout release 1.4 run: vtu_1125_compact,16,signoff,67007,73332,60.2,63,23.5,0.0,10.2,,0,43298,s9.rst
