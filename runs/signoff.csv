@@ -115,3 +115,27 @@ vtu_miss16,setup_slack_ns,0.030352
 vtu_miss16,synth_cells,67275
 vtu_miss16,timed_endpoints,70606
 vtu_miss16,wire_length_um,836048
+vtu_token_eco,bench_cycles,9792
+vtu_token_eco,bench_hit_elements_per_cycle,4
+vtu_token_eco,bench_hit_latency_max_cycles,8
+vtu_token_eco,bench_indexed_elements_per_cycle,3.779
+vtu_token_eco,bench_miss_elements_per_cycle,0.5
+vtu_token_eco,bench_miss_entries_seen,8
+vtu_token_eco,bench_park_write_elements_per_cycle,0.991
+vtu_token_eco,bench_steady_end_ns,5446
+vtu_token_eco,bench_steady_start_ns,4043
+vtu_token_eco,cell_area_um2,10780.5
+vtu_token_eco,core_area_um2,45525
+vtu_token_eco,die_area_um2,47470.2
+vtu_token_eco,eco_changed_pct,0.124775
+vtu_token_eco,excepted_endpoints,1140
+vtu_token_eco,exceptions,20
+vtu_token_eco,hit_elements_per_ns,4.2508
+vtu_token_eco,hold_slack_ns,0.009485
+vtu_token_eco,max_delays_ns,10.941
+vtu_token_eco,period_ns,0.941
+vtu_token_eco,power_mw,110.251
+vtu_token_eco,setup_slack_ns,0.016859
+vtu_token_eco,synth_cells,57829
+vtu_token_eco,timed_endpoints,66076
+vtu_token_eco,wire_length_um,752284
