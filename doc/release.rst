@@ -16,6 +16,15 @@ outline. Released levels keep their RTL, scripts, testbench and databases:
 ECO after ``vtu_eco``. The commit of the release is named in the
 repository's README.
 
+The release run s9 rebuilt all six levels from a clean checkout in 95
+minutes. It signed off the five released levels with the release bars,
+byte for byte as in release 1.3. ``vtu_token_eco`` failed only the record
+check, since no figures of the level had been recorded. On the same build,
+run s10 signed the level off without the release bars and recorded its
+figures: setup +16.9 ps at SS, hold +9.5 ps at FF, 110.3 mW at TT and a
+static drop of 2.63%, the SRAM figures being estimates. The level's sign-off
+with the release bars and a whole clean run of the release commit are open.
+
 The RTL change is a patch in ``eco/`` on a copy of release 1.0's RTL, and
 the testbench change a patch on a copy of the testbench. The ECO's netlist
 script finds every cell and net by name and adds the delta, which is
@@ -37,6 +46,8 @@ Corrections:
   between ``clk`` and ``apb_clk``.
 * CI runs in chains that wait only for the inputs they read, and the patch
   proof takes ``vtu``'s netlist as its released side.
+* The token proof's rules remove only their own files. Under the release
+  run's parallel make, one had removed the other's netlist copy.
 
 Known limitations of ``vtu_token_eco``:
 
