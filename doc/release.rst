@@ -20,10 +20,10 @@ The release run s9 rebuilt all six levels from a clean checkout in 95
 minutes. It signed off the five released levels with the release bars,
 byte for byte as in release 1.3. ``vtu_token_eco`` failed only the record
 check, since no figures of the level had been recorded. On the same build,
-run s10 signed the level off without the release bars and recorded its
-figures: setup +16.9 ps at SS, hold +9.5 ps at FF, 110.3 mW at TT and a
-static drop of 2.63%, the SRAM figures being estimates. The level's sign-off
-with the release bars and a whole clean run of the release commit are open.
+run s10 recorded them and run s11 signed the level off with the release
+bars: setup +16.9 ps at SS, hold +9.5 ps at FF, 110.3 mW at TT and a static
+drop of 2.63%, the SRAM figures being estimates. A whole clean run of the
+release commit has not been made yet.
 
 The RTL change is a patch in ``eco/`` on a copy of release 1.0's RTL, and
 the testbench change a patch on a copy of the testbench. The ECO's netlist

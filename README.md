@@ -29,20 +29,20 @@ Release 1.4 is commit 6140e19 (tag `release-1.4`). Run s9 cloned commit 3c36447 
 `vtu_eco`, `vtu_miss16`, `vtu_1125` and `vtu_1125_compact` with the release bars, rebuilt them byte for byte
 against `runs/s8.sha256`, and passed every own check and view readback but the token proof. `vtu_token_eco`
 failed only the record check, since the level had no recorded figures yet, and the token proof lost its netlist
-to a make race (fixed in 9794a64). On s9's build, s10 signed the level off without the release bars and
-recorded its figures (commit 6140e19), and the token proof passed. Open: SIGNOFF PASS of `vtu_token_eco` with
-the release bars, and a whole clean run at 6140e19. Release 1.3 is commit 328723f (run s8).
+to a make race (fixed in 9794a64). On s9's build, s10 recorded the level's figures (commit 6140e19), the
+token proof passed, and s11 gave SIGNOFF PASS `vtu_token_eco` with the release bars at 6140e19. Open: one whole
+clean run at 6140e19. Release 1.3 is commit 328723f (run s8).
 
 ## Targets and results
 
 SRAM paths, power and drop rest on typical-only SRAM views, so those figures are estimates. Figures are of run s9
-(commit 3c36447), at `vtu_token_eco` of s10's sign-off and s9's own checks on s9's build, and in the last row of g1 (c5598d3) and c1
+(commit 3c36447), at `vtu_token_eco` of s11's sign-off and s9's own checks on s9's build, and in the last row of g1 (c5598d3) and c1
 (b74f0f4). `vtu_token_eco` is abbreviated
 `token`; 'as vtu' means unchanged from `vtu`.
 
 | Target (the specification's) | vtu | vtu_eco | token | vtu_miss16 | vtu_1125 | compact |
 | --- | --- | --- | --- | --- | --- | --- |
-| Sign-off, release bars | PASS | PASS | PASS, s10 without the bars | PASS | PASS | PASS |
+| Sign-off, release bars | PASS | PASS | PASS, s11 | PASS | PASS | PASS |
 | Setup at SS, 941 ps (grades 888), 5% OCV | +22.5 ps | +16.9 ps | +16.9 ps | +30.4 ps | +31.1 ps | +23.5 ps |
 | Hold at SS and FF | +7.9 ps | +8.9 ps | +9.5 ps | +10.3 ps | +9.2 ps | +10.2 ps |
 | Port budgets at 888 ps |  |  |  |  | met | met |
@@ -69,11 +69,11 @@ SRAM paths, power and drop rest on typical-only SRAM views, so those figures are
 Closed: the specification, interface, integration notes, design review and release note (`doc/`), the
 protocol models, the RTL at full size, the reference model and the testbench, constraints for the functional
 and scan-shift modes, the flow to GDS, equivalence, the own checks and hand-off views of every level, and
-release 1.4 at five levels (run s9). The reset weakness, a second core reset before the agent's answer to the first notice,
+release 1.4 (runs s9 and s11). The reset weakness, a second core reset before the agent's answer to the first notice,
 is closed at `vtu_token_eco` and stays a stated restriction at the other levels.
 
 Open:
-- `vtu_token_eco` with the release bars and a whole clean release run at 6140e19 (see Status).
+- A whole clean release run at 6140e19 (see Status).
 - The design review's region for the miss table at the east end (R27): every trial placement with one was
   worse (run c1), so the compact outline has none.
 - `signoff/pending` lists the first estimate of about 50,000 placed cells (the plan was corrected to 63,000),
