@@ -35,34 +35,33 @@ clean run at 6140e19. Release 1.3 is commit 328723f (run s8).
 
 ## Targets and results
 
-SRAM paths, power and drop rest on typical-only SRAM views, so those figures are estimates. Figures are of run s9
-(commit 3c36447), at `vtu_token_eco` of s11's sign-off and s9's own checks on s9's build, and in the last row of g1 (c5598d3) and c1
-(b74f0f4). `vtu_token_eco` is abbreviated
-`token`; 'as vtu' means unchanged from `vtu`.
+SRAM paths, power and drop rest on typical-only SRAM views, so those figures are estimates. Runs: s9 at
+commit 3c36447; s11 at 6140e19 for `vtu_token_eco`'s sign-off figures on s9's build; g1 at c5598d3 and c1 at
+b74f0f4. `vtu_token_eco` is abbreviated `token`; 'as vtu' means unchanged from `vtu`.
 
-| Target (the specification's) | vtu | vtu_eco | token | vtu_miss16 | vtu_1125 | compact |
-| --- | --- | --- | --- | --- | --- | --- |
-| Sign-off, release bars | PASS | PASS | PASS, s11 | PASS | PASS | PASS |
-| Setup at SS, 941 ps (grades 888), 5% OCV | +22.5 ps | +16.9 ps | +16.9 ps | +30.4 ps | +31.1 ps | +23.5 ps |
-| Hold at SS and FF | +7.9 ps | +8.9 ps | +9.5 ps | +10.3 ps | +9.2 ps | +10.2 ps |
-| Port budgets at 888 ps |  |  |  |  | met | met |
-| Four elements a cycle, 4.25 G/s (grades 4.5) | 4.25 G/s | as vtu | as vtu | 4.25 G/s | 4.50 G/s | 4.50 G/s |
-| Hit latency at most 10 cycles | 8 | 8 | 8 | 8 | 8 | 8 |
-| New-page stream at a = 2, 0.9 at 16 entries | 0.500 | 0.500 | 0.500 | 0.953 | 0.953 | 0.953 |
-| Static IR drop at most 3% | 2.63% | 2.63% | 2.63% | 1.45% | 1.17% | 1.95% |
-| Power at TT, bench workload | 110.1 mW | 110.2 mW | 110.3 mW | 111.4 mW | 118.2 mW | 118.4 mW |
-| SLVT at most 25% of cells (grades aim 15%) | 3.1% | 3.1% | 3.1% | 5.8% | 5.7% | 4.3% |
-| Die area (compact at most 43,600 um2) | 47,470 um2 | as vtu | as vtu | 50,007 um2 | 50,016 um2 | 43,298 um2 |
-| Placed cells (plan 63,000; 72,000; 76,000; 73,300) | 62,822 | 66,520 routed | 66,603 routed | 73,362 | 73,344 | 73,332 |
-| No banned cell on the updated kit | 16 before | 0 | 0 | 0 | 0 | 0 |
-| ECO share under 15% of instances |  | 0.05% | 0.12% |  |  |  |
-| Two core resets before the agent's answer | open | open | closed | open | open | open |
-| DRC, LVS, routing | clean | clean | clean | clean | clean | clean |
-| Lines and branches covered 90% | 100%, 99.7% | as vtu | 100%, 99.7% | 100%, 99.7% | as miss16 | as miss16 |
-| Mutants: 85% of 30, 70% of 20 in control | 29, 20 | as vtu | 29, 20 | 29, 20 | 29, 20 | 29, 20 |
-| Scan shift through all 16 chains, flops | 14,987 | as vtu | 14,996 | 16,121 | 16,121 | 16,121 |
-| Views read back, models within 5 ps | | 1.60 ps | 1.57 ps | 1.55 ps | 1.75 ps | 1.67 ps |
-| Placed timing within 5% at RTL freeze |  |  |  |  | +40.1 ps | -33.6 ps, one end |
+| Target (the specification's) | vtu | vtu_eco | token | vtu_miss16 | vtu_1125 | compact | Run |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Sign-off, release bars | PASS | PASS | PASS | PASS | PASS | PASS | s9; s11 |
+| Setup at SS, 941 ps (grades 888), 5% OCV | +22.5 ps | +16.9 ps | +16.9 ps | +30.4 ps | +31.1 ps | +23.5 ps | s9; s11 |
+| Hold at SS and FF | +7.9 ps | +8.9 ps | +9.5 ps | +10.3 ps | +9.2 ps | +10.2 ps | s9; s11 |
+| Port budgets at 888 ps |  |  |  |  | met | met | s9 |
+| Four elements a cycle, 4.25 G/s (grades 4.5) | 4.25 G/s | as vtu | as vtu | 4.25 G/s | 4.50 G/s | 4.50 G/s | s9; s11 |
+| Hit latency at most 10 cycles | 8 | 8 | 8 | 8 | 8 | 8 | s9; s11 |
+| New-page stream at a = 2, 0.9 at 16 entries | 0.500 | 0.500 | 0.500 | 0.953 | 0.953 | 0.953 | s9; s11 |
+| Static IR drop at most 3% | 2.63% | 2.63% | 2.63% | 1.45% | 1.17% | 1.95% | s9; s11 |
+| Power at TT, bench workload | 110.1 mW | 110.2 mW | 110.3 mW | 111.4 mW | 118.2 mW | 118.4 mW | s9; s11 |
+| SLVT at most 25% of cells (grades aim 15%) | 3.1% | 3.1% | 3.1% | 5.8% | 5.7% | 4.3% | s9 |
+| Die area (compact at most 43,600 um2) | 47,470 um2 | as vtu | as vtu | 50,007 um2 | 50,016 um2 | 43,298 um2 | s9 |
+| Placed cells (plan 63,000; 72,000; 76,000; 73,300) | 62,822 | 66,520 routed | 66,603 routed | 73,362 | 73,344 | 73,332 | s9; s11 |
+| No banned cell on the updated kit | 16 before | 0 | 0 | 0 | 0 | 0 | s9 |
+| ECO share under 15% of instances |  | 0.05% | 0.12% |  |  |  | s9; s11 |
+| Two core resets before the agent's answer | open | open | closed | open | open | open | s9; s11 |
+| DRC, LVS, routing | clean | clean | clean | clean | clean | clean | s9; s11 |
+| Lines and branches covered 90% | 100%, 99.7% | as vtu | 100%, 99.7% | 100%, 99.7% | as miss16 | as miss16 | s9; s11 |
+| Mutants: 85% of 30, 70% of 20 in control | 29, 20 | as vtu | 29, 20 | 29, 20 | 29, 20 | 29, 20 | s9; s11 |
+| Scan shift through all 16 chains, flops | 14,987 | as vtu | 14,996 | 16,121 | 16,121 | 16,121 | s9 |
+| Views read back, models within 5 ps | | 1.60 ps | 1.57 ps | 1.55 ps | 1.75 ps | 1.67 ps | s9 |
+| Placed timing within 5% at RTL freeze |  |  |  |  | +40.1 ps | -33.6 ps, one end | g1; c1 |
 
 ## What is closed and what is open
 
