@@ -22,8 +22,11 @@ byte for byte as in release 1.3. ``vtu_token_eco`` failed only the record
 check, since no figures of the level had been recorded. On the same build,
 run s10 recorded them and run s11 signed the level off with the release
 bars: setup +16.9 ps at SS, hold +9.5 ps at FF, 110.3 mW at TT and a static
-drop of 2.63%, the SRAM figures being estimates. A whole clean run of the
-release commit has not been made yet.
+drop of 2.63%, the SRAM figures being estimates. Run s12 then rebuilt
+the release commit whole from a clean checkout in 107 minutes and signed
+off all six levels with the release bars, with every own check and view
+readback passing, the five released levels byte for byte as in release
+1.3, and the same figures.
 
 The RTL change is a patch in ``eco/`` on a copy of release 1.0's RTL, and
 the testbench change a patch on a copy of the testbench. The ECO's netlist

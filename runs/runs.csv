@@ -68,3 +68,9 @@ s9,3c36447 clean-checkout release 1.4 run: vtu_1125,16,signoff,67007,73344,52.0,
 s9,3c36447 clean-checkout release 1.4 run: vtu_1125_compact,16,signoff,67007,73332,60.2,63,23.5,0.0,10.2,,0,43298,s9.rst
 s10,9794a64 vtu_token_eco on s9's build without the release bars: figures recorded,8,signoff,57171,62822,51.9,54,16.9,0.0,9.5,,0,47470,s10.rst
 s11,6140e19 vtu_token_eco on s9's build with the release bars,8,signoff,57171,62822,51.9,54,16.9,0.0,9.5,,0,47470,s11.rst
+s12,6140e19 clean-checkout release 1.4 run: frozen design,8,signoff,57171,62822,51.9,54,22.5,0.0,7.9,,0,47470,s12.rst
+s12,6140e19 clean-checkout release 1.4 run: ECO,8,signoff,57171,62822,51.9,54,16.9,0.0,8.9,,0,47470,s12.rst
+s12,6140e19 clean-checkout release 1.4 run: vtu_token_eco,8,signoff,57171,62822,51.9,54,16.9,0.0,9.5,,0,47470,s12.rst
+s12,6140e19 clean-checkout release 1.4 run: vtu_miss16,16,signoff,67287,73362,51.9,54,30.4,0.0,10.3,,0,50007,s12.rst
+s12,6140e19 clean-checkout release 1.4 run: vtu_1125,16,signoff,67007,73344,52.0,54,31.1,0.0,9.2,,0,50016,s12.rst
+s12,6140e19 clean-checkout release 1.4 run: vtu_1125_compact,16,signoff,67007,73332,60.2,63,23.5,0.0,10.2,,0,43298,s12.rst

@@ -24,43 +24,40 @@ east, and the channels enter on the north edge. Every level keeps this arrangeme
 
 ## Status
 
-Release 1.4 is commit 6140e19 (tag `release-1.4`). Run s9 cloned commit 3c36447 into an empty folder and ran
-`make signoff SIGNOFF_ARGS=--release`, which rebuilt all six levels in 95 minutes. It signed off `vtu`,
-`vtu_eco`, `vtu_miss16`, `vtu_1125` and `vtu_1125_compact` with the release bars, rebuilt them byte for byte
-against `runs/s8.sha256`, and passed every own check and view readback but the token proof. `vtu_token_eco`
-failed only the record check, since the level had no recorded figures yet, and the token proof lost its netlist
-to a make race (fixed in 9794a64). On s9's build, s10 recorded the level's figures (commit 6140e19), the
-token proof passed, and s11 gave SIGNOFF PASS `vtu_token_eco` with the release bars at 6140e19. Open: one whole
-clean run at 6140e19. Release 1.3 is commit 328723f (run s8).
+Release 1.4 is commit 6140e19 (tag `release-1.4`). Run s12 cloned it into an empty folder and ran
+`make signoff SIGNOFF_ARGS=--release`, which rebuilt all six levels in 107 minutes, printed SIGNOFF PASS with the
+release bars for each, passed every own check and view readback, and rebuilt the five released levels byte for
+byte against `runs/s8.sha256`. The earlier run s9 at 3c36447 (95 minutes on another machine) had failed only
+`vtu_token_eco`'s record check, for want of recorded figures, and the token proof, to a make race fixed in
+9794a64; s10 recorded the figures and s11 signed the level off on s9's build. Release 1.3 is commit 328723f (run s8).
 
 ## Targets and results
 
-SRAM paths, power and drop rest on typical-only SRAM views, so those figures are estimates. Runs: s9 at
-commit 3c36447; s11 at 6140e19 for `vtu_token_eco`'s sign-off figures on s9's build; g1 at c5598d3 and c1 at
-b74f0f4. `vtu_token_eco` is abbreviated `token`; 'as vtu' means unchanged from `vtu`.
+SRAM paths, power and drop rest on typical-only SRAM views, so those figures are estimates. Runs: s12 at
+commit 6140e19, whose figures equal s9's (at 3c36447) and s11's; g1 at c5598d3 and c1 at b74f0f4. `vtu_token_eco` is abbreviated `token`; 'as vtu' means unchanged from `vtu`.
 
 | Target (the specification's) | vtu | vtu_eco | token | vtu_miss16 | vtu_1125 | compact | Run |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| Sign-off, release bars | PASS | PASS | PASS | PASS | PASS | PASS | s9; s11 |
-| Setup at SS, 941 ps (grades 888), 5% OCV | +22.5 ps | +16.9 ps | +16.9 ps | +30.4 ps | +31.1 ps | +23.5 ps | s9; s11 |
-| Hold at SS and FF | +7.9 ps | +8.9 ps | +9.5 ps | +10.3 ps | +9.2 ps | +10.2 ps | s9; s11 |
-| Port budgets at 888 ps |  |  |  |  | met | met | s9 |
-| Four elements a cycle, 4.25 G/s (grades 4.5) | 4.25 G/s | as vtu | as vtu | 4.25 G/s | 4.50 G/s | 4.50 G/s | s9; s11 |
-| Hit latency at most 10 cycles | 8 | 8 | 8 | 8 | 8 | 8 | s9; s11 |
-| New-page stream at a = 2, 0.9 at 16 entries | 0.500 | 0.500 | 0.500 | 0.953 | 0.953 | 0.953 | s9; s11 |
-| Static IR drop at most 3% | 2.63% | 2.63% | 2.63% | 1.45% | 1.17% | 1.95% | s9; s11 |
-| Power at TT, bench workload | 110.1 mW | 110.2 mW | 110.3 mW | 111.4 mW | 118.2 mW | 118.4 mW | s9; s11 |
-| SLVT at most 25% of cells (grades aim 15%) | 3.1% | 3.1% | 3.1% | 5.8% | 5.7% | 4.3% | s9 |
-| Die area (compact at most 43,600 um2) | 47,470 um2 | as vtu | as vtu | 50,007 um2 | 50,016 um2 | 43,298 um2 | s9 |
-| Placed cells (plan 63,000; 72,000; 76,000; 73,300) | 62,822 | 66,520 routed | 66,603 routed | 73,362 | 73,344 | 73,332 | s9; s11 |
-| No banned cell on the updated kit | 16 before | 0 | 0 | 0 | 0 | 0 | s9 |
-| ECO share under 15% of instances |  | 0.05% | 0.12% |  |  |  | s9; s11 |
-| Two core resets before the agent's answer | open | open | closed | open | open | open | s9; s11 |
-| DRC, LVS, routing | clean | clean | clean | clean | clean | clean | s9; s11 |
-| Lines and branches covered 90% | 100%, 99.7% | as vtu | 100%, 99.7% | 100%, 99.7% | as miss16 | as miss16 | s9; s11 |
-| Mutants: 85% of 30, 70% of 20 in control | 29, 20 | as vtu | 29, 20 | 29, 20 | 29, 20 | 29, 20 | s9; s11 |
-| Scan shift through all 16 chains, flops | 14,987 | as vtu | 14,996 | 16,121 | 16,121 | 16,121 | s9 |
-| Views read back, models within 5 ps | | 1.60 ps | 1.57 ps | 1.55 ps | 1.75 ps | 1.67 ps | s9 |
+| Sign-off, release bars | PASS | PASS | PASS | PASS | PASS | PASS | s12 |
+| Setup at SS, 941 ps (grades 888), 5% OCV | +22.5 ps | +16.9 ps | +16.9 ps | +30.4 ps | +31.1 ps | +23.5 ps | s12 |
+| Hold at SS and FF | +7.9 ps | +8.9 ps | +9.5 ps | +10.3 ps | +9.2 ps | +10.2 ps | s12 |
+| Port budgets at 888 ps |  |  |  |  | met | met | s12 |
+| Four elements a cycle, 4.25 G/s (grades 4.5) | 4.25 G/s | as vtu | as vtu | 4.25 G/s | 4.50 G/s | 4.50 G/s | s12 |
+| Hit latency at most 10 cycles | 8 | 8 | 8 | 8 | 8 | 8 | s12 |
+| New-page stream at a = 2, 0.9 at 16 entries | 0.500 | 0.500 | 0.500 | 0.953 | 0.953 | 0.953 | s12 |
+| Static IR drop at most 3% | 2.63% | 2.63% | 2.63% | 1.45% | 1.17% | 1.95% | s12 |
+| Power at TT, bench workload | 110.1 mW | 110.2 mW | 110.3 mW | 111.4 mW | 118.2 mW | 118.4 mW | s12 |
+| SLVT at most 25% of cells (grades aim 15%) | 3.1% | 3.1% | 3.1% | 5.8% | 5.7% | 4.3% | s12 |
+| Die area (compact at most 43,600 um2) | 47,470 um2 | as vtu | as vtu | 50,007 um2 | 50,016 um2 | 43,298 um2 | s12 |
+| Placed cells (plan 63,000; 72,000; 76,000; 73,300) | 62,822 | 66,520 routed | 66,603 routed | 73,362 | 73,344 | 73,332 | s12 |
+| No banned cell on the updated kit | 16 before | 0 | 0 | 0 | 0 | 0 | s12 |
+| ECO share under 15% of instances |  | 0.05% | 0.12% |  |  |  | s12 |
+| Two core resets before the agent's answer | open | open | closed | open | open | open | s12 |
+| DRC, LVS, routing | clean | clean | clean | clean | clean | clean | s12 |
+| Lines and branches covered 90% | 100%, 99.7% | as vtu | 100%, 99.7% | 100%, 99.7% | as miss16 | as miss16 | s12 |
+| Mutants: 85% of 30, 70% of 20 in control | 29, 20 | as vtu | 29, 20 | 29, 20 | 29, 20 | 29, 20 | s12 |
+| Scan shift through all 16 chains, flops | 14,987 | as vtu | 14,996 | 16,121 | 16,121 | 16,121 | s12 |
+| Views read back, models within 5 ps | | 1.60 ps | 1.57 ps | 1.55 ps | 1.75 ps | 1.67 ps | s12 |
 | Placed timing within 5% at RTL freeze |  |  |  |  | +40.1 ps | -33.6 ps, one end | g1; c1 |
 
 ## What is closed and what is open
@@ -68,11 +65,10 @@ b74f0f4. `vtu_token_eco` is abbreviated `token`; 'as vtu' means unchanged from `
 Closed: the specification, interface, integration notes, design review and release note (`doc/`), the
 protocol models, the RTL at full size, the reference model and the testbench, constraints for the functional
 and scan-shift modes, the flow to GDS, equivalence, the own checks and hand-off views of every level, and
-release 1.4 (runs s9 and s11). The reset weakness, a second core reset before the agent's answer to the first notice,
+release 1.4 (run s12). The reset weakness, a second core reset before the agent's answer to the first notice,
 is closed at `vtu_token_eco` and stays a stated restriction at the other levels.
 
 Open:
-- A whole clean release run at 6140e19 (see Status).
 - The design review's region for the miss table at the east end (R27): every trial placement with one was
   worse (run c1), so the compact outline has none.
 - `signoff/pending` lists the first estimate of about 50,000 placed cells (the plan was corrected to 63,000),
