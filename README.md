@@ -34,7 +34,8 @@ byte against `runs/s8.sha256`. The earlier run s9 at 3c36447 (95 minutes on anot
 ## Targets and results
 
 SRAM paths, power and drop rest on typical-only SRAM views, so those figures are estimates. Runs: s12 at
-commit 6140e19, whose figures equal s9's (at 3c36447) and s11's; g1 at c5598d3 and c1 at b74f0f4. `vtu_token_eco` is abbreviated `token`; 'as vtu' means unchanged from `vtu`.
+commit 6140e19, whose figures equal s9's (at 3c36447) and s11's; g1 at c5598d3 and c1 at b74f0f4.
+`vtu_token_eco` is abbreviated `token`; 'as vtu' means unchanged from `vtu`.
 
 | Target (the specification's) | vtu | vtu_eco | token | vtu_miss16 | vtu_1125 | compact | Run |
 | --- | --- | --- | --- | --- | --- | --- | --- |
