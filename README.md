@@ -94,9 +94,10 @@ and the own checks, each seen to fail on a bad input; the derivatives' patch pro
 bench failing on release 1.0's RTL, the reset-state and token checks, and the ECO's netlist script on `vtu`'s
 placement, proved equal to the patched RTL, with early sign-off, and failing on a renamed register.
 
-CI passed from a clean clone with an empty HOME, alone on this machine (15 cores, 48 GB), in 7.9 minutes at
-commit 6140e19 and 9.7 at 96370cf, within its aim of 20. Earlier figures (21.4 minutes at release 1.3) came from another machine of
-the same size that also ran the release in 171 minutes where this one took 95, so the two are not comparable.
+CI passed from a clean clone with an empty HOME, alone on a machine of 15 cores and 48 GB, in 8.6 minutes at
+commit 14a791c (the machine of run s12), and in 7.9 at 6140e19 and 9.7 at 96370cf on the machine of run s9,
+within its aim of 20. The 21.4 minutes at release 1.3 came from a slower machine of the same size, which took
+171 minutes for the release run where these took 95 and 107, so those figures are not comparable.
 
 | Command | What it does |
 |---|---|
