@@ -23,7 +23,9 @@ budgets.
 
 ``apb_clk`` is 100 MHz and asynchronous to ``clk``. Its only crossing into
 the core is the command handshake inside the block, so no constraint between
-the two clocks is needed outside it. In scan shift both clocks run at 10 ns.
+the two clocks is needed outside it. ``apb_clk`` may stop while no command is
+in progress, since traffic and core resets do not depend on it. In scan shift
+both clocks run at 10 ns.
 
 Resets
 ------

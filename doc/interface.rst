@@ -511,7 +511,9 @@ are ignored on write.
      - 3
      - R/W1C
      - Core reset seen. Set by every core reset, cleared by writing 1 with
-       ``apb_pstrb[0]`` set.
+       ``apb_pstrb[0]`` set. While bit 2 is set, bit 3 stays set and a write
+       of 1 to it has no effect. After power-on it reads 1 from the first
+       read in which bit 0 reads 0.
    * - 0x008
      - ``COMMAND``
      - 3:0
@@ -568,7 +570,9 @@ Commands
 
 Software writes ``ARGUMENT`` and the data registers, then writes the code to
 ``COMMAND`` and polls ``STATUS`` until bit 0 is clear. A read command leaves
-its result in the data registers.
+its result in the data registers. The result appears in ``DATA0`` to
+``DATA3`` and ``STATUS`` bit 1 while bit 0 is still set, and is to be read
+once bit 0 is clear.
 
 .. list-table::
    :header-rows: 1
@@ -713,7 +717,9 @@ A segment write against a running descriptor
    Groups issued before the write use the old entry, and groups issued
    after it use the new one, in element order. The write waits for every
    issued element to leave the unit, so it also waits for any outstanding
-   miss to be filled.
+   miss to be filled. Results that wait in a result slot for a credit do not
+   hold the drain, but the segment invalidate that ends the write waits until
+   they are sent.
 
 APB commands against traffic
    A segment read returns the entry as stored in the cycle it is served and

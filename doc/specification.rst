@@ -477,7 +477,9 @@ Segment writes
 15. A segment write or disable from APB stops issue and waits until every
     issued element has left the pipeline, the miss table and the park buffer,
     parked, waiting and unassigned elements included, and no entry is in use.
-    Results that wait in a result slot for a credit do not hold the write.
+    Results that wait in a result slot for a credit do not hold the drain,
+    but the segment invalidate that ends the write waits until they are sent
+    (rule 13).
     Outstanding misses wait for their fills. The table entry and its valid
     flop are then written, the segment's translations are invalidated as in
     rule 12, and issue resumes. A running descriptor continues from the
@@ -746,9 +748,10 @@ this order:
 A replay at the result stage takes the first empty lane of that beat. If the
 beat is full, or no beat can be sent for lack of a credit, the replay is
 written into lane 0 of the highest free slot, which becomes complete. A group
-split by a bank conflict is written to its slot and leaves one cycle later
-than an unsplit group. The credit count loses one for each beat and gains one
-for each cycle in which ``res_credit`` was high, one cycle after the pin.
+split in two pieces by a bank conflict is written to its slot and is
+transferred in cycle 10, two cycles after an unsplit group. The credit count
+loses one for each beat and gains one for each cycle in which ``res_credit``
+was high, one cycle after the pin.
 
 Issue needs one free slot beyond the replays in flight, and two while
 replays wait. It also needs four free park entries and a free place in the
