@@ -69,7 +69,8 @@ set_output_delay {*}$apb_edge -min 0 $apb_out
 # Resets
 set_input_delay {*}$core_edge -max 0 [get_ports rst_n]
 set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
-set_input_delay {*}$apb_edge -max 4000 [get_ports apb_rst_n]
+set apb_reset_delay 4000
+set_input_delay {*}$apb_edge -max $apb_reset_delay [get_ports apb_rst_n]
 set_input_delay {*}$apb_edge -min 0 [get_ports apb_rst_n]
 
 # Reset synchronizer inputs
@@ -79,6 +80,16 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
 set_false_path -hold -from [get_ports apb_rst_n]
+
+# APB reset into the core clock
+# Where apb_rst_n also has a synchronizer on clk (the reset token's), that wire gets one core period after the
+# input delay, as rst_n does. The token clears while both resets are seen together, so the time from the end of
+# an APB reset alone to a core reset must be bounded in core cycles, not by the APB reset's 10 ns.
+set apb_reset_core_sync [get_cells -quiet {u_apb_reset_core_sync.first*}]
+if {[llength $apb_reset_core_sync]} {
+  set_max_delay [expr {$apb_reset_delay + $core_period}] -ignore_clock_latency -from [get_ports apb_rst_n] \
+    -to $apb_reset_core_sync
+}
 
 # Core and APB crossing
 # The handshake levels pass two-flop synchronizers and the command and read data are held while they cross.

@@ -319,7 +319,10 @@ The agent and the chip must then do the following:
 * ``rst_n`` and ``apb_rst_n`` are asserted together only when the agent and
   the fill channel are reset too, as at power-on and at a chip reset. Their
   overlap clears the token, and the unit cannot tell it from a chip reset.
-  An APB reset alone, with no core reset inside it, is always allowed.
+  An APB reset alone, with no core reset inside it, is always allowed. It
+  counts as alone when ``rst_n`` falls at least 3.8 ns (four ``clk`` cycles)
+  after ``apb_rst_n`` rises at the pins, which covers the wire of one core
+  period and the two flops of each synchronizer.
 
 The rule of the released levels, that the chip does not assert ``rst_n``
 again until the previous notice has been answered, still holds for

@@ -893,7 +893,11 @@ each for the reason given:
   hold check, because it either enters a synchronizer or carries a register
   that is held while it crosses.
 * The reset pins are bounded by one period of their own clock and have no
-  hold check, because they enter the reset synchronizers.
+  hold check, because they enter the reset synchronizers. At
+  ``vtu_token_eco`` the wire from ``apb_rst_n`` to its synchronizer on
+  ``clk`` gets one core period after its input delay, as ``rst_n`` does,
+  because the end of an APB reset alone must reach the token within a known
+  number of core cycles.
 * The scan data pins are cut, because they carry data only in the ``shift``
   mode, where they are timed.
 
