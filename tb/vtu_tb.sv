@@ -1146,6 +1146,13 @@ module vtu_tb;
     disarm();
   endtask
 
+  task automatic wait_notice(longint limit);
+    arm(limit, "reset notice not taken");
+    while (expect_notice)
+      @(posedge clk);
+    disarm();
+  endtask
+
   // Keys of the standard segments
   localparam logic [23:0] KEY1 = 24'h1a2b3c;
   localparam logic [23:0] KEY2 = 24'h2b3c4d;
@@ -3025,17 +3032,22 @@ module vtu_tb;
                      value[CNT_MISS_ELEMENTS], value[CNT_ELEMENTS]));
   endtask
 
-  // Drain and report
-  task automatic finish_run();
+  // Drain traffic and agent
+  task automatic settle(string what);
     longint start;
-    wait_drained(60000, "end of run");
+    wait_drained(60000, what);
     start = cycle;
     while (fill_schedule.size() > 0 || fill_valid || invalidate_unacked || invalidate_scheduled) begin
       @(posedge clk);
       if (cycle - start > 20000)
-        fail($sformatf("agent not idle at the end: %0d fills queued, invalidate %s", fill_schedule.size(),
+        fail($sformatf("agent not idle at the %s: %0d fills queued, invalidate %s", what, fill_schedule.size(),
                        pick(invalidate_unacked, "unacknowledged", "none")));
     end
+  endtask
+
+  // Drain and report
+  task automatic finish_run();
+    settle("end of run");
     wait_cycles(200);
     check_all_counters();
     if (model.outstanding.size() != 0)
@@ -3049,6 +3061,37 @@ module vtu_tb;
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish;
+  endtask
+
+  // Runs of a list given to +test with commas
+  string runs[$];
+
+  function automatic void split_runs(string list, ref string names[$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list.getc(i) == ",") begin
+        names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  task automatic run_named(string name);
+    case (name)
+      "workload": run_workload();
+      "random": run_random();
+      "apb": run_apb();
+      "errors": run_errors();
+      "full": run_full();
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "conflicts": run_conflicts();
+      "invalidate_replay": run_invalidate_replay();
+      "segment_write": run_segment_write();
+      "miss_ready": run_miss_ready();
+      "model_cases": run_model_cases();
+      default: fail($sformatf("unknown run %s", name));
+    endcase
   endtask
 
   // Main sequence
@@ -3123,22 +3166,16 @@ module vtu_tb;
     outputs_known = 1;
     note("both resets released");
 
-    case (test_name)
-      "workload": run_workload();
-      "random": run_random();
-      "apb": run_apb();
-      "errors": run_errors();
-      "full": run_full();
-      "core_reset": run_core_reset();
-      "apb_reset": run_apb_reset();
-      "conflicts": run_conflicts();
-      "invalidate_replay": run_invalidate_replay();
-      "segment_write": run_segment_write();
-      "miss_ready": run_miss_ready();
-      "model_cases": run_model_cases();
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
-    defaults();
+    // Run each named run in turn
+    split_runs(test_name, runs);
+    foreach (runs[i]) begin
+      if (i > 0) begin
+        settle({"end of run ", runs[i - 1]});
+        note($sformatf("run %s", runs[i]));
+      end
+      run_named(runs[i]);
+      defaults();
+    end
     finish_run();
   end
 

@@ -401,17 +401,10 @@ Bench: reset token runs, with answers held back or kept in flight across core re
      item.data = message;
      schedule_fill(item);
    endfunction
-@@ -1152,6 +1300,27 @@
+@@ -1159,6 +1307,20 @@
      disarm();
    endtask
  
-+  task automatic wait_notice(longint limit);
-+    arm(limit, "reset notice not taken");
-+    while (expect_notice)
-+      @(posedge clk);
-+    disarm();
-+  endtask
-+
 +  // Reset of both domains
 +  task automatic chip_reset();
 +    while (apb_queue.size() > 0)
@@ -429,7 +422,7 @@ Bench: reset token runs, with answers held back or kept in flight across core re
    // Keys of the standard segments
    localparam logic [23:0] KEY1 = 24'h1a2b3c;
    localparam logic [23:0] KEY2 = 24'h2b3c4d;
-@@ -1400,6 +1569,7 @@
+@@ -1407,6 +1569,7 @@
      miss_ready_percent = 100;
      miss_hold = 0;
      fill_pause = 0;
@@ -437,7 +430,7 @@ Bench: reset token runs, with answers held back or kept in flight across core re
      stim.noise = 0;
    endtask
  
-@@ -2998,6 +3168,474 @@
+@@ -3005,6 +3168,474 @@
      end
    endtask
  
@@ -912,66 +905,19 @@ Bench: reset token runs, with answers held back or kept in flight across core re
    // Compare every counter with the model once the unit is idle
    task automatic check_all_counters();
      logic [31:0] value[COUNTERS];
-@@ -3031,17 +3669,24 @@
-                      value[CNT_MISS_ELEMENTS], value[CNT_ELEMENTS]));
-   endtask
- 
--  // Drain and report
--  task automatic finish_run();
-+  // Drain traffic and agent
-+  task automatic settle(string what);
-     longint start;
--    wait_drained(60000, "end of run");
-+    wait_drained(60000, what);
-     start = cycle;
-     while (fill_schedule.size() > 0 || fill_valid || invalidate_unacked || invalidate_scheduled) begin
-       @(posedge clk);
-       if (cycle - start > 20000)
--        fail($sformatf("agent not idle at the end: %0d fills queued, invalidate %s", fill_schedule.size(),
-+        fail($sformatf("agent not idle at the %s: %0d fills queued, invalidate %s", what, fill_schedule.size(),
+@@ -3049,6 +3680,8 @@
+         fail($sformatf("agent not idle at the %s: %0d fills queued, invalidate %s", what, fill_schedule.size(),
                         pick(invalidate_unacked, "unacknowledged", "none")));
      end
 +    if (held_answers.size() > 0)
 +      fail($sformatf("%0d notice answers still held at the %s", held_answers.size(), what));
-+  endtask
-+
-+  // Drain and report
-+  task automatic finish_run();
-+    settle("end of run");
-     wait_cycles(200);
-     check_all_counters();
-     if (model.outstanding.size() != 0)
-@@ -3057,6 +3702,46 @@
-     $finish;
    endtask
  
-+  // Runs of a list given to +test with commas
-+  string runs[$];
-+
-+  function automatic void split_runs(string list, ref string names[$]);
-+    int start;
-+    start = 0;
-+    for (int i = 0; i <= list.len(); i++)
-+      if (i == list.len() || list.getc(i) == ",") begin
-+        names.push_back(list.substr(start, i - 1));
-+        start = i + 1;
-+      end
-+  endfunction
-+
-+  task automatic run_named(string name);
-+    case (name)
-+      "workload": run_workload();
-+      "random": run_random();
-+      "apb": run_apb();
-+      "errors": run_errors();
-+      "full": run_full();
-+      "core_reset": run_core_reset();
-+      "apb_reset": run_apb_reset();
-+      "conflicts": run_conflicts();
-+      "invalidate_replay": run_invalidate_replay();
-+      "segment_write": run_segment_write();
-+      "miss_ready": run_miss_ready();
-+      "model_cases": run_model_cases();
+   // Drain and report
+@@ -3096,6 +3729,15 @@
+       "segment_write": run_segment_write();
+       "miss_ready": run_miss_ready();
+       "model_cases": run_model_cases();
 +      "two_resets": run_repeated_resets(2);
 +      "three_resets": run_repeated_resets(3);
 +      "answer_255": run_answer_bound();
@@ -981,14 +927,10 @@ Bench: reset token runs, with answers held back or kept in flight across core re
 +      "wrong_token": run_wrong_token();
 +      "first_access": run_first_access();
 +      "reset_before_answer": run_reset_before_answer();
-+      default: fail($sformatf("unknown run %s", name));
-+    endcase
-+  endtask
-+
-   // Main sequence
-   initial begin
-     failed = 0;
-@@ -3107,11 +3792,21 @@
+       default: fail($sformatf("unknown run %s", name));
+     endcase
+   endtask
+@@ -3150,11 +3792,21 @@
      old_fills_after_notice = 0;
      foreach (forbidden_segment[s])
        forbidden_segment[s] = 0;
@@ -1010,36 +952,3 @@ Bench: reset token runs, with answers held back or kept in flight across core re
      model = new(longint'(seed));
      random = new(longint'(seed) * 64'd7919 + 64'd17);
      stim = new(model, random);
-@@ -3129,22 +3824,16 @@
-     outputs_known = 1;
-     note("both resets released");
- 
--    case (test_name)
--      "workload": run_workload();
--      "random": run_random();
--      "apb": run_apb();
--      "errors": run_errors();
--      "full": run_full();
--      "core_reset": run_core_reset();
--      "apb_reset": run_apb_reset();
--      "conflicts": run_conflicts();
--      "invalidate_replay": run_invalidate_replay();
--      "segment_write": run_segment_write();
--      "miss_ready": run_miss_ready();
--      "model_cases": run_model_cases();
--      default: fail($sformatf("unknown run %s", test_name));
--    endcase
--    defaults();
-+    // Run each named run in turn
-+    split_runs(test_name, runs);
-+    foreach (runs[i]) begin
-+      if (i > 0) begin
-+        settle({"end of run ", runs[i - 1]});
-+        note($sformatf("run %s", runs[i]));
-+      end
-+      run_named(runs[i]);
-+      defaults();
-+    end
-     finish_run();
-   end
- 
