@@ -61,7 +61,7 @@
       "+test=apb",
       "+test=errors",
       "+test=full",
-      "+test=core_reset",
+      "+test=core_reset,command_around_reset",
       "+test=apb_reset",
       "+test=conflicts",
       "+test=invalidate_replay",

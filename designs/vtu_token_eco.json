@@ -61,7 +61,7 @@
       "+test=apb",
       "+test=errors,wrong_token,first_access",
       "+test=full",
-      "+test=core_reset,two_resets,three_resets,answer_255",
+      "+test=core_reset,two_resets,three_resets,answer_255,command_around_reset",
       "+test=apb_reset,apb_reset_wait",
       "+test=conflicts",
       "+test=invalidate_replay",

@@ -39,6 +39,8 @@ module vtu_apb
   } handshake_state_t;
 
   handshake_state_t state;
+  logic [1:0] release_cycles;
+  logic release_done;
   logic acknowledge_sync;
   logic busy_sync;
   logic in_reset_sync;
@@ -229,8 +231,23 @@ module vtu_apb
     end
   end
 
+  // Count the cycles spent in release
+  // A take by the core in its last cycles before the request fell reaches busy_sync only on the third APB edge in
+  // release, so a low busy_sync on the first two proves nothing.
+  always_ff @(posedge apb_clk) begin
+    if (!apb_reset_n || (state != HANDSHAKE_RELEASE)) begin
+      release_cycles <= '0;
+    end else if (release_cycles != 2'd2) begin
+      release_cycles <= release_cycles + 2'd1;
+    end
+  end
+
+  assign release_done = (release_cycles == 2'd2) && !acknowledge_sync && !busy_sync;
+
   // Run the request handshake
-  // A core reset abandons the command, because the core forgets it and waits for the request to fall.
+  // A core reset abandons the command, because the core forgets it and waits for the request to fall. The core
+  // may also have left its reset and taken the command before the core-in-reset level arrived here, so the release
+  // ends only once the core is seen idle.
   always_ff @(posedge apb_clk) begin
     if (!apb_reset_n) begin
       state <= HANDSHAKE_IDLE;
@@ -250,7 +267,7 @@ module vtu_apb
           end
         end
         default: begin
-          if (!acknowledge_sync) begin
+          if (release_done) begin
             state <= HANDSHAKE_IDLE;
           end
         end

@@ -13,6 +13,9 @@ module vtu_tb;
 
   localparam longint STALL_LIMIT = 20000;
 
+  // Cycles that each run of a list may take
+  localparam longint RUN_CYCLES = 400000;
+
   // Cycles of the miss entry round trip besides the agent's answer, and the floors of the cold streams
   localparam int MISS_ROUND_TRIP = 14;
   localparam real MISS_RATE_TOLERANCE = 0.01;
@@ -781,6 +784,7 @@ module vtu_tb;
   localparam int OP_SEGMENT_INVALIDATE = 9;
   localparam int OP_INVALIDATE_ALL = 10;
   localparam int OP_RESET_COMMAND = 11;
+  localparam int OP_COMMAND_NEAR_RESET = 12;
 
   class apb_op;
     int kind;
@@ -798,6 +802,13 @@ module vtu_tb;
     bit error;
     bit done;
 
+    // Command pair around a core reset
+    real reset_offset;
+    real reset_length;
+    logic [3:0] next_code;
+    logic [31:0] statuses[$];
+    bit next_error;
+
     function new(int kind);
       this.kind = kind;
       address = '0;
@@ -813,6 +824,10 @@ module vtu_tb;
       read_data = '0;
       error = 0;
       done = 0;
+      reset_offset = 0.0;
+      reset_length = 0.0;
+      next_code = '0;
+      next_error = 0;
     endfunction
   endclass
 
@@ -865,6 +880,66 @@ module vtu_tb;
     bit error;
     foreach (address[i])
       apb_transfer(1, address[i], data[i], 0, unused, error);
+  endtask
+
+  // One transfer from a falling edge, ending on the falling edge where the next may start
+  task automatic apb_chained(bit write, logic [11:0] address, logic [31:0] data, output logic [31:0] read_data,
+                             output bit error);
+    apb_psel <= 1;
+    apb_penable <= 0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= data;
+    apb_pstrb <= write ? 4'hf : 4'h0;
+    @(negedge apb_clk);
+    apb_penable <= 1;
+    @(posedge apb_clk);
+    if (apb_pready !== 1'b1)
+      fail($sformatf("apb_pready %b in the access phase at %h", apb_pready, address));
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    @(negedge apb_clk);
+  endtask
+
+  // Two command writes with STATUS polled between them, and a core reset placed against the first
+  // The transfers follow each other without an idle cycle, as a tight software loop issues them. The reset falls
+  // reset_offset ns after the setup edge of the first write, so it may fall before the bus leaves idle.
+  task automatic serve_command_near_reset(apb_op op);
+    realtime setup_edge;
+    logic [31:0] status;
+    logic [31:0] unused;
+    bit error;
+    bit pulse_done;
+    pulse_done = 0;
+    @(negedge apb_clk);
+    setup_edge = $realtime + 35.0;
+    fork
+      begin
+        #(setup_edge + op.reset_offset - $realtime);
+        core_reset_fall();
+        #(op.reset_length);
+        core_reset_rise();
+        pulse_done = 1;
+      end
+    join_none
+    repeat (3) @(negedge apb_clk);
+    apb_chained(1, REG_COMMAND, op.data, unused, op.error);
+
+    // Poll until the command is over and the core is out of reset
+    do begin
+      apb_chained(0, REG_STATUS, 0, status, error);
+      if (error)
+        fail("STATUS read ended with pslverr");
+      op.statuses.push_back(status);
+      if (op.statuses.size() > 2000)
+        fail($sformatf("STATUS still %h after 2000 reads following a command near a core reset", status));
+    end while (status[0] || status[2]);
+    apb_chained(1, REG_COMMAND, op.next_code, unused, op.next_error);
+    apb_psel <= 0;
+    apb_penable <= 0;
+    apb_pwrite <= 0;
+    while (!pulse_done)
+      @(posedge clk);
   endtask
 
   // Run the queued APB operations in order
@@ -946,6 +1021,8 @@ module vtu_tb;
           supersede(0, 7'(op.handle), op.vpn);
           serve_poll(0, 0, 200000.0);
         end
+        OP_COMMAND_NEAR_RESET:
+          serve_command_near_reset(op);
         OP_RESET_COMMAND: begin
           @(negedge apb_clk);
           apb_rst_n <= 0;
@@ -1112,18 +1189,26 @@ module vtu_tb;
 
   // Resets
 
-  task automatic core_reset_assert();
-    @(negedge clk);
+  function automatic void core_reset_fall();
     rst_n = 0;
     model.core_reset(cycle);
     note("core reset asserted");
+  endfunction
+
+  function automatic void core_reset_rise();
+    rst_n = 1;
+    first_beat_after_reset = -1;
+  endfunction
+
+  task automatic core_reset_assert();
+    @(negedge clk);
+    core_reset_fall();
   endtask
 
   // Release the core reset and present a request in the first cycle after it
   task automatic core_reset_release(request_item first);
     @(negedge clk);
-    rst_n = 1;
-    first_beat_after_reset = -1;
+    core_reset_rise();
     if (first != null) begin
       request_queue.push_back(first);
       request_beat = 0;
@@ -2250,6 +2335,93 @@ module vtu_tb;
       @(posedge clk);
   endtask
 
+  // Commands around a short core reset
+
+  // A SEGMENT_WRITE of segment 7 near a core reset, then a SEGMENT_DISABLE right after the first STATUS read with
+  // bits 0 and 2 clear
+  // The core may take the first command after its reset, or not at all, and the second one must run either way. Had
+  // bit 0 read 0 while the core still ran the first, the core would acknowledge the second without running it. The
+  // segment must then read invalid with the first command's data. The INVALIDATES counter, which the reset clears,
+  // tells whether the core took the first command, since every segment command that it runs starts one invalidate.
+  task automatic command_reset_trial(int trial, real offset, real length, ref int taken, ref int refused);
+    apb_op op;
+    segment_t earlier;
+    segment_t entry;
+    logic [31:0] value;
+    earlier = stim.make_segment(57'h0070_0000_0000 + 57'(trial) * 57'h1_0000_0000, 40'h00_1000_0000,
+                               24'h700000 + 24'(trial), 2'b11, PAGE_4K);
+    entry = stim.make_segment(57'h0078_0000_0000 + 57'(trial) * 57'h1_0000_0000, 40'h00_2000_0000,
+                              24'h7e0000 + 24'(trial), 2'b01, PAGE_64K);
+    apb_segment_write(7, earlier);
+    apb_write(REG_DATA0, entry[31:0]);
+    apb_write(REG_DATA1, entry[63:32]);
+    apb_write(REG_DATA2, entry[95:64]);
+    apb_write(REG_DATA3, entry[127:96]);
+
+    // Run the reset and the two commands
+    op = new(OP_COMMAND_NEAR_RESET);
+    op.data = CMD_SEGMENT_WRITE;
+    op.next_code = CMD_SEGMENT_DISABLE;
+    op.reset_offset = offset;
+    op.reset_length = length;
+    apb_run(op);
+    if (!op.error && !op.statuses[0][0])
+      fail($sformatf("STATUS %h right after a SEGMENT_WRITE that ended without pslverr: bit 0 clear",
+                     op.statuses[0]));
+    if (op.next_error)
+      fail($sformatf("SEGMENT_DISABLE ended with pslverr right after STATUS read %h", op.statuses[$]));
+    apb_wait_idle();
+    wait_notice_answer(4000);
+
+    // Check that the second command ran
+    model.segment_write(7, entry, 0, cycle);
+    model.segment_commit(7, cycle);
+    check_segment(7, entry);
+
+    // Count the commands that the core ran since its reset
+    apb_counter(CNT_INVALIDATES, value);
+    if (value != 1 && value != 2)
+      fail($sformatf("%0d invalidates since the core reset, expected 1 or 2: the SEGMENT_DISABLE %s", value,
+                     pick(value == 0, "never ran", "ran more than once")));
+    if (op.error && value != 1)
+      fail($sformatf("%0d invalidates since the core reset, though the SEGMENT_WRITE ended with pslverr", value));
+    model.invalidates += value;
+    if (value == 2)
+      taken++;
+    if (op.error)
+      refused++;
+    note({$sformatf("trial %0d: rst_n falls %0.1f ns from the setup edge for %0.2f ns; SEGMENT_WRITE ", trial, offset,
+                    length),
+          pick(op.error, "refused", pick(value == 2, "run", "abandoned")),
+          $sformatf("; %0d STATUS reads, the first %h", op.statuses.size(), op.statuses[0])});
+  endtask
+
+  task automatic run_command_around_reset();
+    int trial;
+    int taken;
+    int refused;
+    trial = 0;
+    taken = 0;
+    refused = 0;
+    load_standard_segments();
+
+    note("rst_n falls 5.1 ns before the setup edge of a SEGMENT_WRITE and rises 10 ns later");
+    command_reset_trial(trial, -5.1, 10.0, taken, refused);
+    trial++;
+
+    note("reset of 3 to 13 cycles, falling from 30 ns before to 6 ns after the setup edge");
+    for (int cycles = 3; cycles <= 13; cycles++)
+      for (int step = 0; step <= 12; step++) begin
+        command_reset_trial(trial, -30.0 + 3.0 * step, cycles * period_ns, taken, refused);
+        trial++;
+      end
+    note($sformatf("%0d trials: the core took the SEGMENT_WRITE in %0d, it ended with pslverr in %0d", trial, taken,
+                   refused));
+    if (taken == 0)
+      fail("the core took the SEGMENT_WRITE in no trial, so no trial had it running when its STATUS was read");
+    load_standard_segments();
+  endtask
+
   // Bank conflicts
 
   task automatic run_conflicts();
@@ -3090,6 +3262,7 @@ module vtu_tb;
       "segment_write": run_segment_write();
       "miss_ready": run_miss_ready();
       "model_cases": run_model_cases();
+      "command_around_reset": run_command_around_reset();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask
@@ -3153,7 +3326,7 @@ module vtu_tb;
     random = new(longint'(seed) * 64'd7919 + 64'd17);
     stim = new(model, random);
     defaults();
-    watchdog_cycles = 400000;
+    watchdog_cycles = RUN_CYCLES;
 
     // Apply both resets for more than three cycles of their own clocks
     repeat (5) @(negedge apb_clk);
@@ -3172,6 +3345,7 @@ module vtu_tb;
       if (i > 0) begin
         settle({"end of run ", runs[i - 1]});
         note($sformatf("run %s", runs[i]));
+        watchdog_cycles = cycle + RUN_CYCLES;
       end
       run_named(runs[i]);
       defaults();

@@ -70,7 +70,7 @@ Bench: reset token runs, with answers held back or kept in flight across core re
        total = 0;
 --- a/tb/vtu_tb.sv
 +++ b/tb/vtu_tb.sv
-@@ -25,11 +25,12 @@
+@@ -28,11 +28,12 @@
    // Agent answer time of the new-page stream, in cycles from request to fill
    localparam int MISS_ANSWER_CYCLES = 2;
  
@@ -86,7 +86,7 @@ Bench: reset token runs, with answers held back or kept in flight across core re
    // Fill item sources and miss_ready modes
    localparam int SOURCE_REPLY = 0;
    localparam int SOURCE_INVALIDATE = 1;
-@@ -154,6 +155,7 @@
+@@ -157,6 +158,7 @@
      int request;
      longint unsigned key;
      bit fixed;
@@ -94,7 +94,7 @@ Bench: reset token runs, with answers held back or kept in flight across core re
      logic [95:0] data;
    } fill_item_t;
  
-@@ -191,6 +193,18 @@
+@@ -194,6 +196,18 @@
    longint answers;
    longint old_fills_after_notice;
  
@@ -113,7 +113,7 @@ Bench: reset token runs, with answers held back or kept in flight across core re
    // Report a mismatch and stop
    function automatic void fail(string reason);
      if (!failed) begin
-@@ -248,6 +262,21 @@
+@@ -251,6 +265,21 @@
        reset_age <= 0;
    end
  
@@ -135,7 +135,7 @@ Bench: reset token runs, with answers held back or kept in flight across core re
    // Deadline of the current wait, checked by the watchdog
    longint deadline;
    string deadline_text;
-@@ -307,12 +336,19 @@
+@@ -310,12 +339,19 @@
        req_valid <= 0;
        request_queue.delete();
        request_beat = 0;
@@ -156,7 +156,7 @@ Bench: reset token runs, with answers held back or kept in flight across core re
        if (req_valid && req_ready) begin
          request_item item;
          item = request_queue[0];
-@@ -410,6 +446,7 @@
+@@ -413,6 +449,7 @@
      item.request = request;
      item.key = key;
      item.fixed = 0;
@@ -164,7 +164,7 @@ Bench: reset token runs, with answers held back or kept in flight across core re
      item.data = '0;
      schedule_fill(item);
    endfunction
-@@ -520,16 +557,29 @@
+@@ -523,16 +560,29 @@
      acks++;
    endfunction
  
@@ -195,7 +195,7 @@ Bench: reset token runs, with answers held back or kept in flight across core re
          invalidate_scheduled = 0;
        else
          keep.push_back(fill_schedule[i]);
-@@ -540,24 +590,39 @@
+@@ -543,24 +593,39 @@
      foreach (fill_schedule[i])
        if (fill_schedule[i].due > last_due)
          last_due = fill_schedule[i].due;
@@ -248,7 +248,7 @@ Bench: reset token runs, with answers held back or kept in flight across core re
      if (rst_n && item.source != SOURCE_ANSWER) begin
        if (notice_pending || item.source == SOURCE_UNSOLICITED)
          model.fills_dropped++;
-@@ -595,9 +660,17 @@
+@@ -598,9 +663,17 @@
            invalidate_done_without_ack();
        end
        SOURCE_ANSWER: begin
@@ -269,7 +269,7 @@ Bench: reset token runs, with answers held back or kept in flight across core re
        end
        SOURCE_UNSOLICITED: note("fill for a page without a miss taken");
        default: agent_fills++;
-@@ -641,6 +714,7 @@
+@@ -644,6 +717,7 @@
      if (!rst_n) begin
        expect_notice = 1;
        notice_pending = 1;
@@ -277,7 +277,7 @@ Bench: reset token runs, with answers held back or kept in flight across core re
        if (reset_age >= GRACE && (miss_valid || fill_ready))
          fail($sformatf("miss_valid %b, fill_ready %b during core reset", miss_valid, fill_ready));
      end
-@@ -650,7 +724,7 @@
+@@ -653,7 +727,7 @@
        fills_before_answer = 0;
      if (fill_valid && fill_ready) begin
        last_progress = cycle;
@@ -286,7 +286,7 @@ Bench: reset token runs, with answers held back or kept in flight across core re
          fills_before_answer++;
        if (!rst_n && reset_age >= GRACE)
          fail("fill taken during core reset");
-@@ -676,23 +750,36 @@
+@@ -679,23 +753,36 @@
    // Agent actions for the runs
  
    task automatic agent_invalidate(int kind, logic [6:0] segment, logic [44:0] vpn);
@@ -326,7 +326,7 @@ Bench: reset token runs, with answers held back or kept in flight across core re
  
    task automatic wait_ack(longint limit);
      arm(limit, $sformatf("no acknowledgement of the invalidate sent in cycle %0d", invalidate_cycle));
-@@ -725,6 +812,7 @@
+@@ -728,6 +815,7 @@
      item.request = -1;
      item.key = key;
      item.fixed = 1;
@@ -334,7 +334,7 @@ Bench: reset token runs, with answers held back or kept in flight across core re
      item.data = message;
      schedule_fill(item);
    endfunction
-@@ -741,6 +829,66 @@
+@@ -744,6 +832,66 @@
      item.request = -1;
      item.key = 0;
      item.fixed = 1;
@@ -401,7 +401,7 @@ Bench: reset token runs, with answers held back or kept in flight across core re
      item.data = message;
      schedule_fill(item);
    endfunction
-@@ -1159,6 +1307,20 @@
+@@ -1244,6 +1392,20 @@
      disarm();
    endtask
  
@@ -422,7 +422,7 @@ Bench: reset token runs, with answers held back or kept in flight across core re
    // Keys of the standard segments
    localparam logic [23:0] KEY1 = 24'h1a2b3c;
    localparam logic [23:0] KEY2 = 24'h2b3c4d;
-@@ -1407,6 +1569,7 @@
+@@ -1492,6 +1654,7 @@
      miss_ready_percent = 100;
      miss_hold = 0;
      fill_pause = 0;
@@ -430,7 +430,7 @@ Bench: reset token runs, with answers held back or kept in flight across core re
      stim.noise = 0;
    endtask
  
-@@ -3005,6 +3168,474 @@
+@@ -3175,6 +3338,474 @@
      end
    endtask
  
@@ -905,7 +905,7 @@ Bench: reset token runs, with answers held back or kept in flight across core re
    // Compare every counter with the model once the unit is idle
    task automatic check_all_counters();
      logic [31:0] value[COUNTERS];
-@@ -3049,6 +3680,8 @@
+@@ -3219,6 +3850,8 @@
          fail($sformatf("agent not idle at the %s: %0d fills queued, invalidate %s", what, fill_schedule.size(),
                         pick(invalidate_unacked, "unacknowledged", "none")));
      end
@@ -914,10 +914,10 @@ Bench: reset token runs, with answers held back or kept in flight across core re
    endtask
  
    // Drain and report
-@@ -3096,6 +3729,15 @@
-       "segment_write": run_segment_write();
+@@ -3267,6 +3900,15 @@
        "miss_ready": run_miss_ready();
        "model_cases": run_model_cases();
+       "command_around_reset": run_command_around_reset();
 +      "two_resets": run_repeated_resets(2);
 +      "three_resets": run_repeated_resets(3);
 +      "answer_255": run_answer_bound();
@@ -930,7 +930,7 @@ Bench: reset token runs, with answers held back or kept in flight across core re
        default: fail($sformatf("unknown run %s", name));
      endcase
    endtask
-@@ -3150,11 +3792,21 @@
+@@ -3321,11 +3963,21 @@
      old_fills_after_notice = 0;
      foreach (forbidden_segment[s])
        forbidden_segment[s] = 0;
