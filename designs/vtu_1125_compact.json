@@ -62,7 +62,7 @@
       "+test=errors",
       "+test=full",
       "+test=core_reset,command_around_reset",
-      "+test=apb_reset",
+      "+test=apb_reset,apb_reset_seen",
       "+test=conflicts",
       "+test=invalidate_replay",
       "+test=segment_write",

@@ -62,7 +62,7 @@
       "+test=errors,wrong_token,first_access",
       "+test=full",
       "+test=core_reset,two_resets,three_resets,answer_255,command_around_reset",
-      "+test=apb_reset,apb_reset_wait",
+      "+test=apb_reset,apb_reset_wait,apb_reset_seen",
       "+test=conflicts",
       "+test=invalidate_replay",
       "+test=segment_write",

@@ -212,9 +212,10 @@ module vtu_apb
   end
 
   // Record a core reset
+  // An APB reset sets the record too, since a core reset may have come and gone while the record was held in reset.
   always_ff @(posedge apb_clk) begin
     if (!apb_reset_n) begin
-      reset_sticky <= 1'b0;
+      reset_sticky <= 1'b1;
     end else if (in_reset_sync) begin
       reset_sticky <= 1'b1;
     end else if (write_accepted && address_status && apb_pstrb[0] && apb_pwdata[3]) begin

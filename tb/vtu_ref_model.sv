@@ -168,6 +168,7 @@ package vtu_ref_model;
         initial_version.retired = FOREVER;
         segments[s].versions.push_back(initial_version);
       end
+      reset_seen = 1;
       special_percent = 0;
       page_salt = mix64(seed ^ 64'h5a5a);
       next_id = 0;
@@ -584,6 +585,7 @@ package vtu_ref_model;
 
     // Drop everything in flight at a core reset; segments become invalid
     function void core_reset(longint now);
+      reset_seen = 1;
       outstanding.delete();
       for (int s = 0; s < SEGMENTS; s++)
         segment_set(s, current_segment(s).entry, 0, now);
@@ -615,6 +617,17 @@ package vtu_ref_model;
     endfunction
 
     // APB behaviour
+
+    // STATUS bit 3 once the APB side has settled: set by a reset of either domain and cleared only by software
+    bit reset_seen;
+
+    function void apb_reset();
+      reset_seen = 1;
+    endfunction
+
+    function void reset_seen_cleared();
+      reset_seen = 0;
+    endfunction
 
     function bit apb_mapped(logic [11:0] address);
       return address == REG_ID || address == REG_STATUS || address == REG_COMMAND || address == REG_ARGUMENT

@@ -1026,6 +1026,7 @@ module vtu_tb;
         OP_RESET_COMMAND: begin
           @(negedge apb_clk);
           apb_rst_n <= 0;
+          model.apb_reset();
           repeat (op.index) @(negedge apb_clk);
           apb_rst_n <= 1;
           apb_psel <= 1;
@@ -1185,6 +1186,16 @@ module vtu_tb;
     op.data = data;
     apb_run(op);
     error = op.error;
+  endtask
+
+  // Clear STATUS bit 3 and check that it reads 0
+  task automatic clear_reset_seen();
+    logic [31:0] status;
+    apb_write(REG_STATUS, 32'h8);
+    model.reset_seen_cleared();
+    apb_read(REG_STATUS, status);
+    if (status[3])
+      fail($sformatf("STATUS %h: bit 3 still set after writing 1 to it", status));
   endtask
 
   // Resets
@@ -1678,10 +1689,7 @@ module vtu_tb;
     apb_read(REG_STATUS, value);
     if (value[0] || value[2])
       fail($sformatf("STATUS %h after reset: busy or core in reset", value));
-    apb_write(REG_STATUS, 32'h8);
-    apb_read(REG_STATUS, value);
-    if (value[3])
-      fail("STATUS bit 3 still set after writing 1 to it");
+    clear_reset_seen();
 
     note("unmapped addresses");
     foreach (unmapped[i]) begin
@@ -1849,10 +1857,7 @@ module vtu_tb;
     apb_read(REG_STATUS, value);
     if (!value[3])
       fail($sformatf("STATUS %h after a core reset: bit 3 not set", value));
-    apb_write(REG_STATUS, 32'h8);
-    apb_read(REG_STATUS, value);
-    if (value[3])
-      fail("STATUS bit 3 not cleared by writing 1");
+    clear_reset_seen();
     check_counter(CNT_BEATS, 0, "beats after core reset");
     check_counter(CNT_RESULT_BEATS, 0, "result beats after core reset");
     send_strided(9, 64'h4000, 8, 8, 3, 0);
@@ -2213,10 +2218,7 @@ module vtu_tb;
     apb_read(REG_STATUS, value);
     if (!value[3] || value[2])
       fail($sformatf("STATUS %h after a core reset: expected bit 3 set and bit 2 clear", value));
-    apb_write(REG_STATUS, 32'h8);
-    apb_read(REG_STATUS, value);
-    if (value[3])
-      fail("STATUS bit 3 not cleared by writing 1");
+    clear_reset_seen();
     check_counter(CNT_BEATS, model.beats, "beats since the reset");
     check_counter(CNT_ELEMENTS, model.elements, "elements since the reset");
     check_counter(CNT_MISS_REQUESTS, 0, "miss requests since the reset");
@@ -2419,6 +2421,102 @@ module vtu_tb;
                    refused));
     if (taken == 0)
       fail("the core took the SEGMENT_WRITE in no trial, so no trial had it running when its STATUS was read");
+    load_standard_segments();
+  endtask
+
+  // APB reset alone after a core reset
+
+  // Hold the APB side in reset from now on, off its clock edges, and wait until it takes transfers again
+  task automatic apb_reset_pulse(int cycles);
+    apb_rst_n <= 0;
+    model.apb_reset();
+    note("APB reset asserted");
+    #(10.0 * cycles);
+    apb_rst_n <= 1;
+    repeat (3) @(posedge apb_clk);
+  endtask
+
+  // Make segment 5 valid and clear STATUS bit 3
+  task automatic reset_seen_start();
+    apb_segment_write(5, stim.standard_segment(5));
+    clear_reset_seen();
+  endtask
+
+  // Check STATUS bit 3 from the first read with bit 0 clear until software clears it
+  task automatic check_reset_seen(string what);
+    logic [31:0] status;
+    string reads;
+    int polls;
+    reads = "";
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, status);
+      reads = {reads, $sformatf(" %h", status[3:0])};
+      polls++;
+      if (polls > 1000)
+        fail($sformatf("STATUS bit 0 still set 1000 reads after %s", what));
+    end while (status[0]);
+    if (status[3] != model.reset_seen)
+      fail($sformatf("STATUS %h after %s: bit 3 is %0d, expected %0d%s", status, what, status[3], model.reset_seen,
+                     pick(model.reset_seen, ", so software cannot tell that the segment table was lost", "")));
+    for (int i = 0; i < 3; i++) begin
+      apb_read(REG_STATUS, status);
+      reads = {reads, $sformatf(" %h", status[3:0])};
+      if (status[3] != model.reset_seen)
+        fail($sformatf("STATUS %h after %s: bit 3 is %0d without a write to it, expected %0d", status, what,
+                       status[3], model.reset_seen));
+    end
+    note({"STATUS after ", what, ":", reads});
+    apb_poll_status(2, 0);
+    clear_reset_seen();
+  endtask
+
+  // Write the table again once segment 5 is seen lost
+  task automatic rewrite_table();
+    check_segment(5, stim.standard_segment(5), 0);
+    apb_segment_write(5, stim.standard_segment(5));
+    check_segment(5, stim.standard_segment(5));
+  endtask
+
+  task automatic run_apb_reset_seen();
+    load_standard_segments();
+
+    note("APB reset 0.2 to 2 us after the answer to a core reset's notice");
+    for (int r = 0; r < 4; r++) begin
+      reset_seen_start();
+      core_reset_pulse(3 + 3 * r);
+      wait_notice_answer(4000);
+      #(200.0 + 600.0 * r);
+      apb_reset_pulse(3 + r);
+      check_reset_seen($sformatf("an APB reset %0d ns after the notice answer", 200 + 600 * r));
+      rewrite_table();
+    end
+
+    note("APB reset 0 to 20 ns after a short core reset ends");
+    for (int length = 3; length <= 12; length += 3)
+      for (int gap = 0; gap <= 20; gap += 5) begin
+        reset_seen_start();
+        core_reset_pulse(length);
+        #(1.0 * gap);
+        apb_reset_pulse(3 + gap % 4);
+        check_reset_seen($sformatf("an APB reset %0d ns after a core reset of %0d cycles", gap, length));
+        wait_notice_answer(4000);
+        rewrite_table();
+      end
+
+    note("APB reset alone while the agent holds the notice answer");
+    for (int r = 0; r < 3; r++) begin
+      reset_seen_start();
+      fill_pause = 1;
+      core_reset_pulse(4 + r);
+      wait_notice(2000);
+      wait_cycles(20 + 150 * r);
+      apb_reset_pulse(3 + r);
+      check_reset_seen($sformatf("an APB reset %0d cycles into the wait for the answer", 20 + 150 * r));
+      fill_pause = 0;
+      wait_notice_answer(4000);
+      rewrite_table();
+    end
     load_standard_segments();
   endtask
 
@@ -3263,6 +3361,7 @@ module vtu_tb;
       "miss_ready": run_miss_ready();
       "model_cases": run_model_cases();
       "command_around_reset": run_command_around_reset();
+      "apb_reset_seen": run_apb_reset_seen();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask

@@ -23,7 +23,7 @@ Bench: reset token runs, with answers held back or kept in flight across core re
      function new(longint unsigned seed);
        for (int s = 0; s < SEGMENTS; s++) begin
          segment_version initial_version;
-@@ -171,6 +178,7 @@
+@@ -172,6 +179,7 @@
        special_percent = 0;
        page_salt = mix64(seed ^ 64'h5a5a);
        next_id = 0;
@@ -31,7 +31,7 @@ Bench: reset token runs, with answers held back or kept in flight across core re
        clear_counters();
      endfunction
  
-@@ -591,6 +599,36 @@
+@@ -593,6 +601,36 @@
        clear_counters();
      endfunction
  
@@ -401,7 +401,7 @@ Bench: reset token runs, with answers held back or kept in flight across core re
      item.data = message;
      schedule_fill(item);
    endfunction
-@@ -1244,6 +1392,20 @@
+@@ -1255,6 +1403,20 @@
      disarm();
    endtask
  
@@ -422,7 +422,7 @@ Bench: reset token runs, with answers held back or kept in flight across core re
    // Keys of the standard segments
    localparam logic [23:0] KEY1 = 24'h1a2b3c;
    localparam logic [23:0] KEY2 = 24'h2b3c4d;
-@@ -1492,6 +1654,7 @@
+@@ -1503,6 +1665,7 @@
      miss_ready_percent = 100;
      miss_hold = 0;
      fill_pause = 0;
@@ -430,7 +430,7 @@ Bench: reset token runs, with answers held back or kept in flight across core re
      stim.noise = 0;
    endtask
  
-@@ -3175,6 +3338,474 @@
+@@ -3274,6 +3437,474 @@
      end
    endtask
  
@@ -905,7 +905,7 @@ Bench: reset token runs, with answers held back or kept in flight across core re
    // Compare every counter with the model once the unit is idle
    task automatic check_all_counters();
      logic [31:0] value[COUNTERS];
-@@ -3219,6 +3850,8 @@
+@@ -3318,6 +3949,8 @@
          fail($sformatf("agent not idle at the %s: %0d fills queued, invalidate %s", what, fill_schedule.size(),
                         pick(invalidate_unacked, "unacknowledged", "none")));
      end
@@ -914,10 +914,10 @@ Bench: reset token runs, with answers held back or kept in flight across core re
    endtask
  
    // Drain and report
-@@ -3267,6 +3900,15 @@
-       "miss_ready": run_miss_ready();
+@@ -3367,6 +4000,15 @@
        "model_cases": run_model_cases();
        "command_around_reset": run_command_around_reset();
+       "apb_reset_seen": run_apb_reset_seen();
 +      "two_resets": run_repeated_resets(2);
 +      "three_resets": run_repeated_resets(3);
 +      "answer_255": run_answer_bound();
@@ -930,7 +930,7 @@ Bench: reset token runs, with answers held back or kept in flight across core re
        default: fail($sformatf("unknown run %s", name));
      endcase
    endtask
-@@ -3321,11 +3963,21 @@
+@@ -3421,11 +4063,21 @@
      old_fills_after_notice = 0;
      foreach (forbidden_segment[s])
        forbidden_segment[s] = 0;
