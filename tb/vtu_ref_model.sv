@@ -125,6 +125,7 @@ package vtu_ref_model;
     longint elements;
     longint latency_max;
     int descriptors;
+    longint result_cycles[$];
 
     function new();
       first_result = -1;
@@ -515,6 +516,7 @@ package vtu_ref_model;
           window.first_result = now;
         window.last_result = now;
         window.elements++;
+        window.result_cycles.push_back(now);
       end
       if (owner.remaining == 0) begin
         string order;

@@ -25,6 +25,15 @@ module vtu_tb;
   // Neither limit then has capacity to spare, so the stream runs somewhat below the bound.
   localparam real MISS_RATE_SHARED_MIN = 0.9;
 
+  // Sustained new-page stream and its steady window
+  // The window leaves out the elements of the start, which run faster on an empty cache and maintenance queue,
+  // and the cycles of the end, when the last entries drain.
+  localparam int SUSTAINED_DESCRIPTORS = 4;
+  localparam int SUSTAINED_COUNT = 3000;
+  localparam int SUSTAINED_SKIP_ELEMENTS = 4000;
+  localparam int SUSTAINED_TAIL_CYCLES = 300;
+  localparam int SUSTAINED_SEGMENT = 8;
+
   // Agent answer time of the new-page stream, in cycles from request to fill
   localparam int MISS_ANSWER_CYCLES = 2;
 
@@ -135,6 +144,10 @@ module vtu_tb;
   longint beats_received;
   longint credits_returned;
   longint last_progress;
+
+  // Sustained stream watch
+  bit sustained_watch;
+  longint fill_ready_low;
 
   // Agent state
   typedef struct {
@@ -669,6 +682,11 @@ module vtu_tb;
       default: miss_ready <= !miss_hold;
     endcase
   end
+
+  // Count the cycles in which the sustained stream finds the fill channel closed
+  always @(posedge clk)
+    if (sustained_watch && rst_n && !fill_ready)
+      fill_ready_low++;
 
   // Agent actions for the runs
 
@@ -1473,6 +1491,30 @@ module vtu_tb;
     disarm();
   endtask
 
+  // Rate of a measured stream from the result after its first elements to some cycles before its last result
+  function automatic void steady_window(measure_window window, int skip, int tail, output real rate,
+                                        output longint start, output longint finish);
+    longint count;
+    rate = 0.0;
+    start = 0;
+    finish = 0;
+    if (window.result_cycles.size() <= skip) begin
+      fail($sformatf("steady window: %0d results, fewer than the %0d left out", window.result_cycles.size(), skip));
+      return;
+    end
+    start = window.result_cycles[skip];
+    finish = window.last_result - tail;
+    if (finish <= start) begin
+      fail($sformatf("steady window: ends in cycle %0d, before it starts in cycle %0d", finish, start));
+      return;
+    end
+    count = 0;
+    foreach (window.result_cycles[i])
+      if (window.result_cycles[i] >= start && window.result_cycles[i] < finish)
+        count++;
+    rate = real'(count) / real'(finish - start);
+  endfunction
+
   task automatic wait_queue_below(int depth);
     while (request_queue.size() > depth)
       @(posedge clk);
@@ -2012,6 +2054,8 @@ module vtu_tb;
     real bound;
     real rate_min;
     int entries;
+    longint steady_start;
+    longint steady_end;
     longint beats_before;
     load_standard_segments();
 
@@ -2056,35 +2100,44 @@ module vtu_tb;
     credit_hold = 0;
     wait_drained(5000, "after credit starvation");
 
-    note("cold stream, one page per lane");
+    note("sustained stream, one page per element");
+    apb_segment_write(SUSTAINED_SEGMENT, stim.make_segment(57'h8_0000_0000, 40'h00_4000_0000, 24'h5e5e5e, 2'b11,
+                                                          PAGE_4K));
     agent_delay_min = 1;
     agent_delay_max = 1;
     credit_delay_min = 0;
     credit_delay_max = 0;
     answer_cycles = 0;
     answers = 0;
-    send_strided(1, stim.fresh(1, 512), 4096, 512, 3, 0, 4);
-    wait_drained(10000, "cold stream");
+    fill_ready_low = 0;
+    sustained_watch = 1;
+    region = stim.fresh(SUSTAINED_SEGMENT, SUSTAINED_DESCRIPTORS * SUSTAINED_COUNT);
+    for (int d = 0; d < SUSTAINED_DESCRIPTORS; d++)
+      send_strided(SUSTAINED_SEGMENT, region + 64'(d * SUSTAINED_COUNT) * 4096, 4096, SUSTAINED_COUNT, 3, 0, 4);
+    wait_drained(80000, "sustained stream");
+    sustained_watch = 0;
     window = model.windows[4];
-    rate = real'(window.elements) / real'(window.last_result - window.first_result + 1);
+    steady_window(window, SUSTAINED_SKIP_ELEMENTS, SUSTAINED_TAIL_CYCLES, rate, steady_start, steady_end);
     answer = real'(answer_cycles) / real'(answers);
-    if (answer != real'(MISS_ANSWER_CYCLES))
-      fail($sformatf("cold stream with a new page per element had answers in %0.3f cycles, not %0d", answer,
-                     MISS_ANSWER_CYCLES));
-    bound = real'(entries) / (real'(MISS_ROUND_TRIP) + answer);
+    bound = real'(entries) / real'(MISS_ROUND_TRIP + MISS_ANSWER_CYCLES);
     if (bound > 1.0)
       bound = 1.0;
     rate_min = bound - MISS_RATE_TOLERANCE;
     if (rate_min > MISS_RATE_SHARED_MIN)
       rate_min = MISS_RATE_SHARED_MIN;
+    note($sformatf("sustained stream: %0d elements, steady window from cycle %0d to %0d", window.elements,
+                   steady_start, steady_end));
+    note($sformatf("sustained stream: fills transferred %0.2f cycles after their requests, fill_ready low in %0d cycles",
+                   answer, fill_ready_low));
     $display("FIGURE miss_elements_per_cycle %0.3f", rate);
-    note({$sformatf("a new page for every element: %0.3f elements a cycle with %0d entries and answers in ", rate,
+    note({$sformatf("a new page for every element: %0.3f elements a cycle with %0d entries and fills offered in ", rate,
                     entries),
-          $sformatf("%0.1f cycles, bound %0.3f, floor %0.3f", answer, bound, rate_min)});
+          $sformatf("%0d cycles, bound %0.3f, floor %0.3f", MISS_ANSWER_CYCLES, bound, rate_min)});
     if (rate < rate_min)
-      fail({$sformatf("cold stream with a new page per element ran at %0.3f elements a cycle, below %0.3f ", rate,
-                      rate_min),
-            $sformatf("for the bound %0.3f of %0d entries with answers in %0.1f cycles", bound, entries, answer)});
+      fail({$sformatf("sustained stream with a new page per element ran at %0.3f elements a cycle, below %0.3f ",
+                      rate, rate_min),
+            $sformatf("for the bound %0.3f of %0d entries with fills offered in %0d cycles", bound, entries,
+                      MISS_ANSWER_CYCLES)});
 
     note("cold stream, one page per group");
     send_strided(1, stim.fresh(1, 256), 1024, 1024, 3, 1, 5);
@@ -3411,6 +3464,8 @@ module vtu_tb;
     agent_fills = 0;
     fills_before_answer = 0;
     most_requests = 0;
+    sustained_watch = 0;
+    fill_ready_low = 0;
     answer_cycles = 0;
     answers = 0;
     old_fills_after_notice = 0;
