@@ -51,6 +51,9 @@ module vtu_park
   localparam int POINTER_BITS = $clog2(LANE_QUEUE_DEPTH);
   localparam int PLACE_BITS = $clog2(LANE_QUEUE_DEPTH + 1);
   localparam int PARK_COUNT_BITS = $clog2(PARK_ENTRIES + 1);
+  localparam int ORDER_DEPTH = LANES * LANE_QUEUE_DEPTH;
+  localparam int ORDER_BITS = $clog2(ORDER_DEPTH);
+  localparam int ORDER_COUNT_BITS = $clog2(ORDER_DEPTH + 1);
 
   typedef struct packed {
     logic [VPN_BITS-1:0] vpn;
@@ -64,7 +67,6 @@ module vtu_park
   // Write queue, one per lane
   element_t [LANES-1:0][LANE_QUEUE_DEPTH-1:0] queue_element;
   logic [LANES-1:0][LANE_QUEUE_DEPTH-1:0][LIST_BITS-1:0] queue_list;
-  logic [LANES-1:0][LANE_QUEUE_DEPTH-1:0] queue_known;
   logic [LANES-1:0][POINTER_BITS-1:0] queue_write;
   logic [LANES-1:0][POINTER_BITS-1:0] queue_read;
   logic [LANES-1:0][PLACE_BITS-1:0] queue_count;
@@ -73,14 +75,24 @@ module vtu_park
   logic [LANES-1:0] lane_miss;
   logic [LANES-1:0] lane_return;
   element_t [LANES-1:0] lane_element;
-  logic [LANES-1:0][LANE_QUEUE_DEPTH-1:0] place_ready;
-  logic [LANES-1:0][LANE_QUEUE_DEPTH-1:0] place_ready_after;
-  logic [LANES-1:0] head_ready_next;
   logic [LANES-1:0] pop_choice;
   logic [LANES-1:0] pop_lane;
-  logic [1:0] pop_pointer;
-  logic [1:0] pop_pointer_next;
   logic pop;
+
+  // Element order of the lane queues, one place for each group with a missed lane
+  logic [LANES-1:0] order_build;
+  logic [LANES-1:0] order_group;
+  logic order_push;
+  logic [ORDER_DEPTH-1:0][LANES-1:0] order_lanes;
+  logic [ORDER_BITS-1:0] order_read;
+  logic [ORDER_BITS-1:0] order_second;
+  logic [ORDER_BITS-1:0] order_write;
+  logic [ORDER_COUNT_BITS-1:0] order_count;
+  logic [LANES-1:0] order_taken;
+  logic [LANES-1:0] order_head;
+  logic [LANES-1:0] order_head_after;
+  logic order_advance;
+  logic [LANES-1:0] order_next;
 
   // Park write stage
   logic write_valid;
@@ -192,15 +204,6 @@ module vtu_park
 
       // Take the probe decision one cycle after the push
       always_ff @(posedge clk) begin
-        if (!core_reset_n)
-          queue_known[k][i] <= 1'b0;
-        else if (probe_valid[k] && pending_place[k] == POINTER_BITS'(i))
-          queue_known[k][i] <= 1'b1;
-        else if (pop_lane[k] && queue_read[k] == POINTER_BITS'(i))
-          queue_known[k][i] <= 1'b0;
-      end
-
-      always_ff @(posedge clk) begin
         if (probe_valid[k] && pending_place[k] == POINTER_BITS'(i))
           queue_list[k][i] <= probe_list[k];
       end
@@ -222,45 +225,85 @@ module vtu_park
         queue_count[k] <= queue_count[k] + PLACE_BITS'(lane_miss[k]) - PLACE_BITS'(pop_lane[k]);
       end
     end
-
-    // Find whether the next cycle's head has its probe decision
-    // The place after the head is looked up beside the head, and the registered choice picks one of the two.
-    // A place that holds its decision also holds an element, so the count needs no test here.
-    for (genvar i = 0; i < LANE_QUEUE_DEPTH; i++) begin : g_ready
-      assign place_ready[k][i] = (probe_valid[k] & (pending_place[k] == POINTER_BITS'(i))) | queue_known[k][i];
-      assign place_ready_after[k][i] = place_ready[k][(i + 1) % LANE_QUEUE_DEPTH];
-    end
-
-    assign head_ready_next[k] = pop_lane[k] ? place_ready_after[k][queue_read[k]] : place_ready[k][queue_read[k]];
   end
 
-  // Choose the next cycle's popping lane, round robin over the lanes
+  // Collect the missed lanes of a group over its pieces
+  // A bank conflict or a maintenance reservation splits a group into pieces, which can serve a higher lane
+  // before a lower one. The group enters the order only with its final piece, so that its lanes leave the
+  // queues in lane order, and the park buffer and the unassigned list take the elements in element order.
+  assign order_group = order_build | lane_miss;
+  assign order_push = lookup_result.valid & lookup_result.last & (|order_group);
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n)
+      order_build <= '0;
+    else if (lookup_result.valid)
+      order_build <= lookup_result.last ? '0 : order_group;
+  end
+
+  for (genvar i = 0; i < ORDER_DEPTH; i++) begin : g_order
+    always_ff @(posedge clk) begin
+      if (order_push && order_write == ORDER_BITS'(i))
+        order_lanes[i] <= order_group;
+    end
+  end
+
+  // Find the lanes of the oldest group still queued, before and after this cycle's pop
+  always_comb begin
+    order_head = (order_count != '0) ? order_lanes[order_read] & ~order_taken : '0;
+    order_head_after = order_head & ~pop_lane;
+    order_advance = pop & (order_head_after == '0);
+    if (!order_advance)
+      order_next = order_head_after;
+    else if (32'(order_count) >= 2)
+      order_next = order_lanes[order_second];
+    else
+      order_next = '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      order_read <= '0;
+      order_second <= ORDER_BITS'(1);
+      order_write <= '0;
+      order_count <= '0;
+      order_taken <= '0;
+    end
+    else begin
+      if (order_push)
+        order_write <= (order_write == ORDER_BITS'(ORDER_DEPTH - 1)) ? '0 : order_write + 1'b1;
+      if (order_advance) begin
+        order_read <= order_second;
+        order_second <= (order_second == ORDER_BITS'(ORDER_DEPTH - 1)) ? '0 : order_second + 1'b1;
+        order_taken <= '0;
+      end
+      else if (pop) begin
+        order_taken <= order_taken | pop_lane;
+      end
+      order_count <= order_count + ORDER_COUNT_BITS'(order_push) - ORDER_COUNT_BITS'(order_advance);
+    end
+  end
+
+  // Choose the next cycle's popping lane, the lowest lane of the oldest group
+  // A group enters the order in the cycle after its final piece, so its first pop comes two cycles after that
+  // piece's push, when the probe decision of every lane is stored.
   // The choice is registered because it selects every bit of the park word, and a choice made in the
   // same cycle as the pop left too little of the cycle for that fan-out.
   always_comb begin
-    pop_pointer_next = pop_pointer;
-    for (int k = 0; k < LANES; k++) begin
-      if (pop_lane[k])
-        pop_pointer_next = 2'(k + 1);
-    end
     pop_choice = '0;
-    for (int j = LANES - 1; j >= 0; j--) begin
-      if (head_ready_next[(32'(pop_pointer_next) + j) % LANES]) begin
+    for (int k = LANES - 1; k >= 0; k--) begin
+      if (order_next[k]) begin
         pop_choice = '0;
-        pop_choice[(32'(pop_pointer_next) + j) % LANES] = 1'b1;
+        pop_choice[k] = 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
+    if (!core_reset_n)
       pop_lane <= '0;
-      pop_pointer <= '0;
-    end
-    else begin
+    else
       pop_lane <= pop_choice;
-      pop_pointer <= pop_pointer_next;
-    end
   end
 
   // Pop the chosen queue head
