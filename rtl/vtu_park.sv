@@ -51,7 +51,7 @@ module vtu_park
   localparam int POINTER_BITS = $clog2(LANE_QUEUE_DEPTH);
   localparam int PLACE_BITS = $clog2(LANE_QUEUE_DEPTH + 1);
   localparam int PARK_COUNT_BITS = $clog2(PARK_ENTRIES + 1);
-  localparam int ORDER_DEPTH = LANES * LANE_QUEUE_DEPTH;
+  localparam int ORDER_DEPTH = LANES * LANE_QUEUE_DEPTH - 1;
   localparam int ORDER_BITS = $clog2(ORDER_DEPTH);
   localparam int ORDER_COUNT_BITS = $clog2(ORDER_DEPTH + 1);
 
@@ -80,19 +80,21 @@ module vtu_park
   logic pop;
 
   // Element order of the lane queues, one place for each group with a missed lane
+  // The queued lanes of the oldest group stand in a register of their own, and the younger groups in the
+  // order queue behind it. The queues hold 28 elements at most, so no more than 27 groups wait behind it.
   logic [LANES-1:0] order_build;
   logic [LANES-1:0] order_group;
   logic order_push;
-  logic [ORDER_DEPTH-1:0][LANES-1:0] order_lanes;
-  logic [ORDER_BITS-1:0] order_read;
-  logic [ORDER_BITS-1:0] order_second;
-  logic [ORDER_BITS-1:0] order_write;
-  logic [ORDER_COUNT_BITS-1:0] order_count;
-  logic [LANES-1:0] order_taken;
   logic [LANES-1:0] order_head;
   logic [LANES-1:0] order_head_after;
   logic order_advance;
+  logic order_load;
+  logic order_enqueue;
   logic [LANES-1:0] order_next;
+  logic [ORDER_DEPTH-1:0][LANES-1:0] order_lanes;
+  logic [ORDER_BITS-1:0] order_read;
+  logic [ORDER_BITS-1:0] order_write;
+  logic [ORDER_COUNT_BITS-1:0] order_count;
 
   // Park write stage
   logic write_valid;
@@ -241,52 +243,50 @@ module vtu_park
       order_build <= lookup_result.last ? '0 : order_group;
   end
 
-  for (genvar i = 0; i < ORDER_DEPTH; i++) begin : g_order
-    always_ff @(posedge clk) begin
-      if (order_push && order_write == ORDER_BITS'(i))
-        order_lanes[i] <= order_group;
-    end
+  // Move to the next group when the pop of this cycle empties the oldest one
+  // A group that arrives while no older group is queued goes straight to the head register.
+  always_comb begin
+    order_head_after = order_head & ~pop_lane;
+    order_advance = order_head_after == '0;
+    order_load = order_advance & (order_count != '0);
+    order_enqueue = order_push & ~(order_advance & (order_count == '0));
+    order_next = order_load ? order_lanes[order_read] : order_head_after;
   end
 
-  // Find the lanes of the oldest group still queued, before and after this cycle's pop
-  always_comb begin
-    order_head = (order_count != '0) ? order_lanes[order_read] & ~order_taken : '0;
-    order_head_after = order_head & ~pop_lane;
-    order_advance = pop & (order_head_after == '0);
-    if (!order_advance)
-      order_next = order_head_after;
-    else if (32'(order_count) >= 2)
-      order_next = order_lanes[order_second];
+  always_ff @(posedge clk) begin
+    if (!core_reset_n)
+      order_head <= '0;
+    else if (order_advance && order_count == '0)
+      order_head <= order_push ? order_group : '0;
     else
-      order_next = '0;
+      order_head <= order_next;
+  end
+
+  for (genvar i = 0; i < ORDER_DEPTH; i++) begin : g_order
+    always_ff @(posedge clk) begin
+      if (order_enqueue && order_write == ORDER_BITS'(i))
+        order_lanes[i] <= order_group;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       order_read <= '0;
-      order_second <= ORDER_BITS'(1);
       order_write <= '0;
       order_count <= '0;
-      order_taken <= '0;
     end
     else begin
-      if (order_push)
+      if (order_enqueue)
         order_write <= (order_write == ORDER_BITS'(ORDER_DEPTH - 1)) ? '0 : order_write + 1'b1;
-      if (order_advance) begin
-        order_read <= order_second;
-        order_second <= (order_second == ORDER_BITS'(ORDER_DEPTH - 1)) ? '0 : order_second + 1'b1;
-        order_taken <= '0;
-      end
-      else if (pop) begin
-        order_taken <= order_taken | pop_lane;
-      end
-      order_count <= order_count + ORDER_COUNT_BITS'(order_push) - ORDER_COUNT_BITS'(order_advance);
+      if (order_load)
+        order_read <= (order_read == ORDER_BITS'(ORDER_DEPTH - 1)) ? '0 : order_read + 1'b1;
+      order_count <= order_count + ORDER_COUNT_BITS'(order_enqueue) - ORDER_COUNT_BITS'(order_load);
     end
   end
 
   // Choose the next cycle's popping lane, the lowest lane of the oldest group
-  // A group enters the order in the cycle after its final piece, so its first pop comes two cycles after that
-  // piece's push, when the probe decision of every lane is stored.
+  // A group is recorded at the end of the cycle of its final piece, so its first pop comes two cycles after
+  // that piece's push, when the probe decision of every lane is stored.
   // The choice is registered because it selects every bit of the park word, and a choice made in the
   // same cycle as the pop left too little of the cycle for that fan-out.
   always_comb begin
