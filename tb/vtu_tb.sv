@@ -1491,7 +1491,7 @@ module vtu_tb;
     disarm();
   endtask
 
-  // Rate of a measured stream from the result after its first elements to some cycles before its last result
+  // Find the rate of a measured stream over a window that leaves out its first elements and its last cycles
   function automatic void steady_window(measure_window window, int skip, int tail, output real rate,
                                         output longint start, output longint finish);
     longint count;
@@ -2127,11 +2127,11 @@ module vtu_tb;
       rate_min = MISS_RATE_SHARED_MIN;
     note($sformatf("sustained stream: %0d elements, steady window from cycle %0d to %0d", window.elements,
                    steady_start, steady_end));
-    note($sformatf("sustained stream: fills transferred %0.2f cycles after their requests, fill_ready low in %0d cycles",
-                   answer, fill_ready_low));
+    note({$sformatf("sustained stream: fills transferred %0.2f cycles after their requests, ", answer),
+          $sformatf("fill_ready low in %0d cycles", fill_ready_low)});
     $display("FIGURE miss_elements_per_cycle %0.3f", rate);
-    note({$sformatf("a new page for every element: %0.3f elements a cycle with %0d entries and fills offered in ", rate,
-                    entries),
+    note({$sformatf("a new page for every element: %0.3f elements a cycle with %0d entries and fills offered in ",
+                    rate, entries),
           $sformatf("%0d cycles, bound %0.3f, floor %0.3f", MISS_ANSWER_CYCLES, bound, rate_min)});
     if (rate < rate_min)
       fail({$sformatf("sustained stream with a new page per element ran at %0.3f elements a cycle, below %0.3f ",
