@@ -40,7 +40,9 @@ reset of the unit would return credits that the unit no longer counts.
 respect to their clocks. Each must stay low for at least three cycles of its
 domain's clock. The unit sees a reset two to three cycles after the pin. Each
 reset can be applied alone, with the outcome given in :doc:`specification`.
-``STATUS`` bit 3 is set by every core reset, the power-on reset included.
+``STATUS`` bit 3 is set by every core reset and every APB reset, the
+power-on reset included. An APB reset sets it because it clears the record of
+a core reset that software may not yet have seen.
 After it is seen, software must write the segment table again, and it should
 repeat any command it issued around the reset, because a command in progress
 at a core reset is abandoned. Two core resets less than about three APB
@@ -261,7 +263,7 @@ For the chip, these things differ:
   941 ps, and the unit's own share of each cycle shrinks by 53 ps.
 * Every rule that counts cycles stays, so each takes less time. The
   transaction pipeline must return a credit within 5 cycles (4.44 ns), and
-  the new-page stream reaches 0.953 elements a cycle only when the agent
+  the new-page stream reaches 0.967 elements a cycle only when the agent
   answers a miss in 2 cycles (1.78 ns). A slower agent lowers that rate to
   16 / (14 + *a*) elements a cycle, where *a* is its answer time in cycles.
 * The die is 316.116 x 158.220 um, 54 nm wider than ``vtu_miss16``'s, and

@@ -493,8 +493,9 @@ are ignored on write.
      - ``STATUS``
      - 0
      - R
-     - Busy: a command is in progress, or the APB side has been reset and
-       has not yet seen the core side idle.
+     - Busy: a command is in progress, or the APB side has not yet seen the
+       core side idle after an APB reset or after a command that a core
+       reset ended.
    * -
      -
      - 1
@@ -510,10 +511,10 @@ are ignored on write.
      -
      - 3
      - R/W1C
-     - Core reset seen. Set by every core reset, cleared by writing 1 with
-       ``apb_pstrb[0]`` set. While bit 2 is set, bit 3 stays set and a write
-       of 1 to it has no effect. After power-on it reads 1 from the first
-       read in which bit 0 reads 0.
+     - Reset seen. Set by every core reset and every APB reset, cleared by
+       writing 1 with ``apb_pstrb[0]`` set. While bit 2 is set, bit 3 stays
+       set and a write of 1 to it has no effect. After power-on it reads 1
+       from the first read in which bit 0 reads 0.
    * - 0x008
      - ``COMMAND``
      - 3:0
@@ -560,10 +561,11 @@ A transfer whose setup phase falls in an APB reset also ends with
 ``apb_pslverr`` and writes nothing. This includes the two cycles after
 ``apb_rst_n`` rises, in which the reset synchronizer still holds the reset.
 
-An APB reset sets ``COMMAND``, ``ARGUMENT`` and ``STATUS`` bits 1 to 3 to 0
-and ``STATUS`` bit 0 to 1. ``DATA0`` to ``DATA3`` are not reset. ``STATUS``
-bit 3 is set again while the core is in reset, so it reads 1 after power-on
-until software clears it.
+An APB reset sets ``COMMAND``, ``ARGUMENT`` and ``STATUS`` bits 1 and 2 to 0
+and ``STATUS`` bits 0 and 3 to 1. ``DATA0`` to ``DATA3`` are not reset.
+``STATUS`` bit 3 is set because the APB reset also clears the record of any
+core reset that software has not yet seen, so you must treat every APB reset
+as a possible loss of the segment table.
 
 Commands
 ~~~~~~~~
@@ -733,7 +735,10 @@ Core reset alone
    Every element in flight is lost without a result, and the transaction
    pipeline, which is reset with the unit, forgets its descriptors too.
    Segments become invalid, counters clear, ``STATUS`` bits 2 and 3 are
-   set, and an APB command in progress is abandoned. A beat offered in the
+   set, and an APB command in progress is abandoned. A command that the
+   core takes just after the reset ends, before the APB side has seen the
+   reset, still runs, and ``STATUS`` bit 0 reads 1 until the APB side has
+   seen the core's busy and acknowledge levels low. A beat offered in the
    first cycle after the reset is taken only after the notice answer.
 
 APB reset alone

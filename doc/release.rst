@@ -121,7 +121,7 @@ proved equal to it by ``make equiv-patch1125``. Its trial synthesis and
 placement met the period with every path group at +40 ps or more, so no path
 was restructured and no cycle was added. Hits still run at four elements a
 cycle, now 4.50 G elements/s, with a latency of 8 cycles, and the new-page
-stream at 0.953 elements a cycle. The port budgets outside the block keep the
+stream at 0.857 elements a cycle sustained. The port budgets outside the block keep the
 requirements' picoseconds, so each inside budget is 53 ps shorter. The die is
 316.116 x 158.220 um, from the grade's own synthesis at 52%.
 
@@ -152,8 +152,8 @@ its own configuration. The commit of the release is named in the
 repository's README.
 
 The derivative doubles the hit-under-miss depth. A stream with a new page on
-every element runs at 0.953 elements a cycle with a two-cycle answer, against
-0.5 with 8 entries. Hits, latency, ports, pin order, clocks, modes and
+every element runs at 0.857 elements a cycle sustained with a two-cycle
+answer, against 0.5 with 8 entries. Hits, latency, ports, pin order, clocks, modes and
 constraints are those of ``vtu``. Its die is 316.062 x 158.220 um.
 
 ``make views LEVEL=vtu_miss16`` writes its views into
@@ -182,9 +182,9 @@ Known limitations of the derivative:
   than on the held fill, since the equivalence proof of the patch cannot
   accept a word that loads while it is not valid. Its path keeps +250 ps at
   placement.
-* The new-page stream stays below its bound of one element a cycle, at
-  0.953, because freed entries wait in the allocation pool for the second
-  probe of an unassigned element.
+* The new-page stream settles at 0.857 elements a cycle, below the floor
+  of 0.9, after its first 2,500 or so elements, because the park write
+  queue writes younger elements ahead of older ones. Release 1.5 mends it.
 * The limitations of release 1.0 below hold for the derivative too, except
   the timing models' edge dependence, which is corrected.
 

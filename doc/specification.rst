@@ -174,7 +174,8 @@ Other traffic runs at these rates:
   0.991 with a new page every four elements.
 * A stream with a new page for every element is limited by the round trip
   of the miss entries instead (see `Park buffer and miss entries`_). The
-  full run gave 0.500 with 8 entries and 0.953 with 16.
+  full run gave 0.500 with 8 entries and 0.967 with 16, sustained over
+  12,000 elements.
 * A descriptor of *n* elements takes ceil(*n*/4) issue cycles, so short
   descriptors run below four elements a cycle (2.5 for descriptors of five
   elements).
@@ -683,9 +684,14 @@ Park buffer
 ``vtu_park`` has one write queue per lane, each of 7 places in flops, 28 in
 all. A missed lane enters the queue of its lane in cycle 7, and its list (an
 entry or the unassigned list) arrives from the miss table in cycle 8. One
-element a cycle leaves the queue heads, round robin over the lanes, takes the
-lowest free park entry and is written to both register files in the next
-cycle, when it is also linked to the tail of its list.
+element a cycle leaves the queue heads in element order, takes the lowest
+free park entry and is written to both register files in the next cycle,
+when it is also linked to the tail of its list. A group's missed lanes are
+recorded when its final piece arrives, and the lowest remaining lane of the
+oldest recorded group leaves first, so the park buffer and the unassigned
+list take the elements of a group split by bank conflicts in element order
+too. A group's first element leaves two cycles after its last push, when
+every probe decision is stored.
 
 .. list-table::
    :header-rows: 1
@@ -1061,7 +1067,10 @@ in rule 17, and only then raises ``req_ready``. The APB domain keeps running.
 It sees the core reset as a level (``STATUS`` bit 2) and records it in a
 sticky bit (``STATUS`` bit 3). An APB command that is running when the core
 is reset is abandoned, and a write to ``COMMAND`` while the core is in reset
-ends with ``apb_pslverr``.
+ends with ``apb_pslverr``. The core may take a command just after its reset
+ends and before the APB side sees the reset, so the APB side then waits
+until it sees busy and acknowledge low, as after an APB reset, and
+``STATUS`` bit 0 reads 1 until then.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
@@ -1069,7 +1078,9 @@ APB reset alone
 An APB reset leaves the core running. The core copies each command when it
 takes it and always finishes it. The core's busy level is synchronized into
 the APB domain, and after an APB reset no command starts until both busy and
-acknowledge are seen low. ``STATUS`` bit 0 reads 1 until then.
+acknowledge are seen low. ``STATUS`` bit 0 reads 1 until then. The APB reset
+clears the APB side's record of an earlier core reset, so it sets ``STATUS``
+bit 3.
 
 Clock gating
 ------------
@@ -1339,7 +1350,7 @@ No stage moved, so every size that counts cycles stays as derived under
 `Sizes and margins`_. Seven cycles pass from issue to the park unit, so the
 park write queue keeps 7 places per lane and the result unit 8 slots. The
 miss round trip stays 14 + *a* cycles, and at *a* = 2 the new-page stream is
-bounded by 16 / 16 and runs at 0.953 elements a cycle. The credit
+bounded by 16 / 16 and runs at 0.967 elements a cycle. The credit
 turnaround stays five cycles, which is 4.44 ns at this clock. Hit latency
 stays 8 cycles, 7.1 ns. Four elements a cycle give 4.50 G elements/s.
 
@@ -1781,13 +1792,14 @@ cycle, and never faster than the park write rate of one element a cycle. The
 testbench's agent presents each fill in the cycle after it takes the request,
 so *a* is 2, and with 8 entries the bound is 8 / 16 = 0.500 element a cycle.
 With 16 entries the bound is 16 / 16, the park write rate. The full run
-requires answers in exactly two cycles, counts the entries in use with the
-table full against the level's count, and requires at least the smaller of
-the bound less 0.01 and 0.9. With 16 entries the stream stays somewhat below
-the bound, at 0.953, because a freed entry can wait in the allocation pool
-for the second probe of an unassigned element (2 to 3 entries are free there
-throughout the stream), and the replay selector finds no entry ready for one
-cycle in about 30.
+measures the stream sustained: four strided gets of 3,000 elements back to
+back on pages never touched, from the result of element 4,000 to 300 cycles
+before the last result. A fill that the unit delays by holding
+``fill_ready`` low counts against the figure. The run counts the entries in
+use with the table full against the level's count, and requires at least the
+smaller of the bound less 0.01 and 0.9. With 16 entries the stream runs
+somewhat below the bound, at 0.967, with every fill transferred two cycles
+after its request and ``fill_ready`` never low.
 
 A stream that misses on fewer pages merges into the entries and runs at the
 park write rate of one element a cycle. The full run requires at least 0.98.
