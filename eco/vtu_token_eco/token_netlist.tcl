@@ -57,6 +57,8 @@ puts "token netlist: found the $found registers that the delta reads or patches"
 
 # Find the raw APB reset as the design receives it
 # The port's buffers are followed down to the net that fans out, so the new synchronizer taps what the APB one reads.
+# The placement's repair may buffer the port with a hold buffer (HB) or a pair of inverters, so those are followed
+# too, and the net reached must have the port's polarity.
 set apb_reset_port [$block findBTerm apb_rst_n]
 if {$apb_reset_port eq "NULL"} { error "token netlist: no port apb_rst_n" }
 set apb_reset [$apb_reset_port getNet]
@@ -69,12 +71,21 @@ proc pins_of {net direction} {
   }
   return $found
 }
-for {set depth 0} {$depth < 4} {incr depth} {
+set inverted 0
+for {set depth 0} {$depth < 6} {incr depth} {
   set loads [pins_of $apb_reset in]
   if {[llength $loads] != 1} break
   set buffer [[lindex $loads 0] getInst]
-  if {![string match BUF* [[$buffer getMaster] getName]]} break
+  set kind [[$buffer getMaster] getName]
+  if {[string match INV* $kind]} {
+    set inverted [expr {!$inverted}]
+  } elseif {![string match BUF* $kind] && ![string match HB* $kind]} {
+    break
+  }
   set apb_reset [pin_net $buffer Y]
+}
+if {$inverted} {
+  error "token netlist: apb_rst_n reaches [$apb_reset getName] through an odd number of inverters"
 }
 if {[pin_net $apb_sync D] ne $apb_reset} {
   error "token netlist: u_apb_reset_sync.first does not read the buffered apb_rst_n net [$apb_reset getName]"
