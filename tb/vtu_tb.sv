@@ -1209,6 +1209,13 @@ module vtu_tb;
   // Clear STATUS bit 3 and check that it reads 0
   task automatic clear_reset_seen();
     logic [31:0] status;
+    apb_read(REG_STATUS, status);
+    if (status[3]) begin
+      apb_write(REG_STATUS, 32'h7);
+      apb_read(REG_STATUS, status);
+      if (!status[3])
+        fail($sformatf("STATUS %h: bit 3 cleared by a write with bit 3 low", status));
+    end
     apb_write(REG_STATUS, 32'h8);
     model.reset_seen_cleared();
     apb_read(REG_STATUS, status);
