@@ -216,7 +216,9 @@ $(FLOW_BUILD)/5_eco.def: $(STAMPS)/eco.sum
 	@grep -A2 "^eco: " $(FLOW_BUILD)/5_eco.log
 
 # Extraction, final report and GDS
-# The final report starts from the flow's routed database, so the repaired one takes its name.
+# The final report starts from the flow's routed database, so the repaired one takes its name. The GDS merge reads
+# the final DEF, which the flow's own targets do not order before it, so the two run one after the other even
+# under a parallel make.
 $(STAMPS)/final.sum: $(FLOW_BUILD)/5_eco.def FORCE
 	$(call content_stamp,$@,$(STAMPS)/eco.sum $(VTU_ROOT)/flow/final_prepare.tcl $(VTU_ROOT)/flow/final_summary.tcl,)
 
@@ -224,7 +226,8 @@ $(FLOW_BUILD)/6_final.gds: $(STAMPS)/final.sum
 	$(call restore_stage,5_eco)
 	cp $(RESULTS)/5_eco.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_eco.sdc $(RESULTS)/5_route.sdc
-	$(ORFS) do-finish do-gds
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(FLOW_BUILD)/
 	cp $(RESULTS)/6_final.spef $(FLOW_BUILD)/6_final.spef
 	cp $(REPORTS)/6_summary.rpt $(REPORTS)/6_clock.rpt $(FLOW_BUILD)/
