@@ -74,3 +74,9 @@ s12,6140e19 clean-checkout release 1.4 run: vtu_token_eco,8,signoff,57171,62822,
 s12,6140e19 clean-checkout release 1.4 run: vtu_miss16,16,signoff,67287,73362,51.9,54,30.4,0.0,10.3,,0,50007,s12.rst
 s12,6140e19 clean-checkout release 1.4 run: vtu_1125,16,signoff,67007,73344,52.0,54,31.1,0.0,9.2,,0,50016,s12.rst
 s12,6140e19 clean-checkout release 1.4 run: vtu_1125_compact,16,signoff,67007,73332,60.2,63,23.5,0.0,10.2,,0,43298,s12.rst
+s13,a7638f7 repaired RTL and constraints: frozen design,8,signoff,57807,63624,52.1,54,17.1,0.0,9.7,,0,47470,s13.rst
+s13,a7638f7 repaired RTL and constraints: ECO,8,signoff,57807,63624,52.1,54,12.5,0.0,10.0,,0,47470,s13.rst
+s13,a7638f7 repaired RTL and constraints: vtu_token_eco,8,signoff,57823,63624,52.1,54,11.2,0.0,10.0,,0,47470,s13.rst
+s13,a7638f7 repaired RTL and constraints: vtu_miss16,16,signoff,67280,73144,52.0,54,34.3,0.0,7.6,,0,50007,s13.rst
+s13,a7638f7 repaired RTL and constraints: vtu_1125,16,signoff,68467,74175,52.2,54,31.2,0.0,4.4,,0,50016,s13.rst
+s13,a7638f7 and c6d1221's final stage: vtu_1125_compact,16,signoff,68467,74194,60.5,63,16.1,0.0,9.9,,0,43298,s13.rst
