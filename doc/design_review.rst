@@ -54,15 +54,17 @@ and the run meant to cover it is then named in brackets.
        the segment table without a sign to software.
      - high
      - ``rst_n`` is shared with the transaction pipeline, credits restart at
-       8, reset notice, late fills dropped, sticky status bit.
-     - ``core_reset``
+       8, reset notice, late fills dropped, sticky status bit, which every
+       APB reset sets too.
+     - ``core_reset``, ``apb_reset_seen``
    * - R5
      - An APB reset during a segment write lets the next command take the
        old acknowledge.
      - high
      - The core finishes every command, and the APB side waits for busy and
-       acknowledge low after its reset.
-     - ``apb_reset``
+       acknowledge low after its reset and after a command that a core
+       reset ended.
+     - ``apb_reset``, ``command_around_reset``
    * - R6
      - Lanes of one group in one bank are found at cycle 3, after issue, and
        nothing holds the losers. Fills take ports that lookups were granted.
@@ -215,8 +217,8 @@ and the run meant to cover it is then named in brackets.
      - high
      - The loop's paths are closed without an added cycle. The trial added
        none.
-     - ``full`` at 888 ps (runs g1 and g2): 0.953 elements a cycle with 16
-       entries in use, under the goal of at least 0.9
+     - ``full`` at 888 ps (run s13): 0.967 elements a cycle sustained with
+       16 entries in use, against the goal of at least 0.9
    * - R24
      - A register added between the segment read and stage 2, between the
        bank read and the result, or between the fill register and the entry

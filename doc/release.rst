@@ -1,6 +1,55 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 repairs the RTL and constraints of every level and lays out
+all six levels again: ``vtu`` and the three 16-entry levels by their flows
+on their frozen outlines, ``vtu_eco`` by the kit-update ECO on ``vtu``'s
+new database, and ``vtu_token_eco`` by the token ECO on ``vtu_eco``'s.
+Outlines, pins, pin order, clocks, modes and timing budgets are those of
+release 1.4. The commit of the release is named in the repository's
+README.
+
+* A core reset that ended just before a write to ``COMMAND`` could let the
+  core take that command after the APB side had dropped it, and the next
+  command was then acknowledged without being run. The APB side now leaves
+  its release state only once it has seen the core's busy and acknowledge
+  levels low, no earlier than the third APB edge after the request falls,
+  and ``STATUS`` bit 0 reads 1 until then.
+* An APB reset could erase the only record of a core reset. Every APB
+  reset now sets ``STATUS`` bit 3. Software must take it as a possible
+  loss of the segment table and write the table again.
+* At 16 entries a sustained stream with a new page on every element
+  settled at 0.857 elements a cycle, because the park write queue wrote
+  younger elements ahead of older ones. The queue now releases elements in
+  element order, and the stream runs at 0.967 elements a cycle at 941 ps
+  and at 888 ps. The testbench measures it over 12,000 elements, from the
+  result of element 4,000 to 300 cycles before the last.
+* At ``vtu_token_eco`` the wire from ``apb_rst_n`` to its synchronizer on
+  ``clk`` is bounded by one core period after its input delay. The
+  integration notes give the least time, 3.8 ns, from the end of an APB
+  reset alone to the fall of ``rst_n``.
+
+Run s13 signed off every level from a clean checkout: setup at SS from
++11.2 ps (``vtu_token_eco``) to +34.3 ps (``vtu_miss16``), hold from +4.4 ps
+(``vtu_1125``), power at TT from 110.4 to 118.6 mW and static drop at most
+2.63%, the SRAM figures being estimates. The kit-update ECO changes 0.08%
+of ``vtu``'s cells and the token ECO 0.12% of ``vtu_eco``'s. Every SRAM now
+has a clock lead within the derived band at FF.
+
+Corrections:
+
+* The flow's final report and GDS merge run one after the other. Under the
+  sign-off's parallel make the merge had read the final DEF before it was
+  written.
+* The token ECO's netlist script follows hold buffers and inverter pairs
+  from ``apb_rst_n`` to the APB reset synchronizer, as the placement's repair
+  may put them there.
+
+Known limitations: those of release 1.4.
+
 Release 1.4
 -----------
 

@@ -940,16 +940,13 @@ limits only the difference of their two leads.
 The flow aims at 60 ps at SS, where the wires of the clock tree are a
 smaller part of the delay than at FF. A branch with a long wire after its
 buffer therefore keeps less of its lead at FF: the park register files keep
-about a third of it and the banks more than half. The entry SRAM of bank 3
-lies below the band at FF with 13 ps, since its tap came out late. Its own
-shortest input path is 97 ps long, so it needs no lead at all and meets hold
-with 34 ps.
+about a third of it and the banks more than half. Every SRAM lies within
+the band, the least lead at FF being 32 ps at bank 0's tag SRAM.
 
-The figures below are those of run s3 with the sign-off extraction. The
+The figures below are those of run s13, written by ``make sram-clock-report``
+from the flow's own extraction of the final layout at both corners. The
 slacks are the worst of all paths that end at the SRAM's inputs or start at
-its outputs. Every SRAM meets setup and hold. ``make sram-clock-report``
-writes these figures for the final layout at both corners, from the flow's
-own extraction.
+its outputs. Every SRAM meets setup and hold.
 
 .. list-table::
    :header-rows: 1
@@ -962,77 +959,77 @@ own extraction.
      - Read setup SS (ps)
      - Input hold FF (ps)
    * - ``u_bank_0.u_entry_ram``
-     - 77
-     - 41
+     - 68
+     - 38
      - 121
-     - 511
+     - 466
      - 44
    * - ``u_bank_0.u_tag_ram``
-     - 63
-     - 40
+     - 55
+     - 32
+     - 125
      - 121
-     - 105
-     - 37
+     - 35
    * - ``u_bank_1.u_entry_ram``
      - 69
      - 38
-     - 116
-     - 534
-     - 28
+     - 154
+     - 533
+     - 37
    * - ``u_bank_1.u_tag_ram``
-     - 66
-     - 35
-     - 128
-     - 119
-     - 28
-   * - ``u_bank_2.u_entry_ram``
-     - 75
-     - 37
-     - 150
-     - 539
-     - 39
-   * - ``u_bank_2.u_tag_ram``
-     - 70
-     - 39
-     - 188
-     - 150
+     - 72
      - 40
+     - 139
+     - 144
+     - 24
+   * - ``u_bank_2.u_entry_ram``
+     - 71
+     - 41
+     - 109
+     - 491
+     - 31
+   * - ``u_bank_2.u_tag_ram``
+     - 66
+     - 39
+     - 120
+     - 98
+     - 42
    * - ``u_bank_3.u_entry_ram``
-     - 34
-     - 13
-     - 37
-     - 436
-     - 34
+     - 69
+     - 41
+     - 108
+     - 526
+     - 29
    * - ``u_bank_3.u_tag_ram``
-     - 60
-     - 33
-     - 75
-     - 37
-     - 34
+     - 65
+     - 40
+     - 98
+     - 125
+     - 27
    * - ``u_park.u_park_high``
-     - 87
-     - 28
-     - 74
-     - 582
-     - 34
-   * - ``u_park.u_park_low``
-     - 89
-     - 34
-     - 279
-     - 277
-     - 47
-   * - ``u_seg_table.u_high``
      - 119
+     - 46
+     - 61
+     - 583
+     - 57
+   * - ``u_park.u_park_low``
+     - 125
+     - 54
+     - 205
+     - 273
      - 60
-     - 56
-     - 680
-     - 44
+   * - ``u_seg_table.u_high``
+     - 120
+     - 62
+     - 26
+     - 686
+     - 54
    * - ``u_seg_table.u_low``
-     - 123
-     - 64
-     - 55
-     - 641
-     - 38
+     - 122
+     - 65
+     - 25
+     - 623
+     - 40
 
 Resets
 ------
