@@ -3009,6 +3009,67 @@ module vtu_tb;
     end
   endtask
 
+  // Re-probe appends at high park entries
+  // Each miss entry is held by one element, so the rest of the park fills with unassigned elements of two pages in
+  // turn. Their re-probes link each page's elements two park entries apart, where the unassigned list linked
+  // neighbours, so every link up to the last park entry is written again with a new successor.
+  localparam int PARK_LINK_ROUNDS = 2;
+
+  task automatic run_park_link_high();
+    load_standard_segments();
+    agent_delay_min = 4;
+    agent_delay_max = 12;
+
+    for (int r = 0; r < PARK_LINK_ROUNDS; r++) begin
+      logic [63:0] region;
+      longint unsigned held[$];
+      longint unsigned pair[2];
+      int spread;
+      region = stim.fresh(1, 32);
+      spread = PARK_ENTRIES - vtu_level::MISS_ENTRIES;
+      note($sformatf("park_link_high round %0d: %0d entries held, %0d %s on two unassigned pages", r,
+                     vtu_level::MISS_ENTRIES, spread, pick(r % 2, "puts", "gets")));
+
+      // Hold every miss entry with one element in the lowest park entries
+      for (int q = 0; q < vtu_level::MISS_ENTRIES; q++) begin
+        held.push_back(stim.key_at(1, region + 64'(q * 4096)));
+        manual_page[held[q]] = 1;
+      end
+      send_strided(1, region, 4096, vtu_level::MISS_ENTRIES, 3, r % 2);
+      foreach (held[q])
+        wait_request(held[q], 2000);
+
+      // Fill the rest of the park with two pages in turn
+      for (int p = 0; p < 2; p++) begin
+        pair[p] = stim.key_at(1, region + 64'((24 + p) * 4096));
+        manual_page[pair[p]] = 1;
+      end
+      for (int sent = 0; sent < spread; sent += 32) begin
+        logic [31:0] indices[$];
+        for (int j = sent; j < sent + 32 && j < spread; j++)
+          indices.push_back(32'((j % 2) * 512 + j / 2));
+        send_indexed(1, region + 64'(24 * 4096), indices, 3, r % 2);
+      end
+      wait_queue_below(0);
+      wait_cycles(100);
+
+      // Free the held entries and let both pages re-probe into entries of their own
+      foreach (held[q])
+        agent_release(held[q], q);
+      for (int p = 0; p < 2; p++)
+        wait_request(pair[p], 2000);
+
+      // Wait for the last re-probe before either list replays
+      // The re-probes run about one a cycle, so four cycles an element leave a wide margin.
+      wait_cycles(4 * spread);
+
+      // Replay both lists, the second page first in odd rounds
+      agent_release(pair[r % 2], 0);
+      agent_release(pair[1 - r % 2], 20);
+      wait_drained(4000, $sformatf("park_link_high round %0d", r));
+    end
+  endtask
+
   // Round robin order of requests
   function automatic void check_round_robin(int burst[$]);
     string order;
@@ -3419,6 +3480,7 @@ module vtu_tb;
       "invalidate_replay": run_invalidate_replay();
       "segment_write": run_segment_write();
       "miss_ready": run_miss_ready();
+      "park_link_high": run_park_link_high();
       "model_cases": run_model_cases();
       "command_around_reset": run_command_around_reset();
       "apb_reset_seen": run_apb_reset_seen();
