@@ -66,7 +66,7 @@
       "+test=conflicts",
       "+test=invalidate_replay",
       "+test=segment_write",
-      "+test=miss_ready",
+      "+test=miss_ready,park_link_high",
       "+test=model_cases,reset_before_answer,invalidate_between,late_old_answer"
     ]
   },
