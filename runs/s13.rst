@@ -70,7 +70,11 @@ the ECO levels. The kit-update ECO swapped 28 banned instances (16 in s12) and c
 token ECO added 84 cells and changed 0.12% (0.14% by the own count). Scan shift passed through 16 chains of
 15,090 flops at ``vtu``, 15,099 at ``vtu_token_eco`` and 16,224 at the 16-entry levels. Lines were 100% covered
 and branches 99.7% (99.2% at ``vtu_token_eco``). Mutants: 29 of 30 at every level, and 20 of 20 in control
-logic but 19 at ``vtu_token_eco``, where ``u_park.link_write_b[88]`` stuck at 0 survived. Routing ended with no violation at every level.
+logic but 19 at ``vtu_token_eco``, where ``u_park.link_write_b[88]`` stuck at 0 survived. The miss_ready run had
+caught it only by chance in the other simulator. The bench's new test ``park_link_high`` in that run
+(commits 5c1e645 and 415d553) fills the park buffer past entry 88 behind held misses and makes re-probes
+rewrite every link up to entry 127; the mutant now fails in both simulators at each of three seeds tried.
+Routing ended with no violation at every level.
 
 SRAM clock lead
 ---------------
