@@ -77,10 +77,12 @@ Open:
   one surviving mutant at every level (bank 1's page size, low bit stuck at 0; `make check-tag-page-size`
   checks its invariant in every bench run), and the maintenance-word clock gate's enable in `vtu_miss16` and
   the grades. None fails a sign-off check.
-- Bench weaknesses: the run `command_around_reset` also passes an APB side that waits one APB edge in its
-  release state instead of two, since no input at the ports tells them apart (the second edge is margin); no
-  run checks the order of the park writes within a group directly, and a reversed lane order within a group
-  passes the bench.
+- Bench weaknesses: the test `command_around_reset` also passes an APB side that waits one APB edge in its
+  release state instead of two, since no input at the ports tells them apart (the second edge is margin), and
+  the release state's test of the acknowledge adds nothing to its test of busy, which the core raises wherever
+  it raises the acknowledge, so a mutant there would survive. No test checks the order of the park writes
+  within a group directly, and a reversed lane order within a group passes the bench. `park_link_high` does
+  not reach a re-probe appended to a park write of the same entry in the same cycle.
 - The release note's limitations, and at `vtu_token_eco` a GDS that is not byte-reproducible (its DEF and
   netlist are).
 
