@@ -85,7 +85,7 @@ signoff-token:
 	status=0; \
 	$(call signoff_run,$(SIGNOFF_SLOT_FROZEN)) signoff/vtu_token_eco.toml --out $(BUILD)/signoff/vtu_token_eco || status=1; \
 	$(MAKE) -k token-checks equiv-token || status=1; \
-	$(MAKE) -k check-reset-state check-reset-token $(TOKEN) || status=1; \
+	$(MAKE) -k check-reset-state check-reset-token check-reset-bound check-reset-bound-case $(TOKEN) || status=1; \
 	$(MAKE) views check-views $(TOKEN) || status=1; \
 	exit $$status
 
@@ -218,3 +218,4 @@ test-vtu_token_eco-bench: test-kit-update derivative-rtl
 test-vtu_token_eco-layout: test-vtu-placement test-kit-update
 	$(MAKE) synth-netlist $(TOKEN) NUM_CORES=4
 	$(MAKE) token-ci token-ci-case
+	$(MAKE) check-reset-bound check-reset-bound-case $(TOKEN) RESET_BOUND_ODB=$(abspath $(BUILD)/vtu_token_eco/ci/3_place.odb)

@@ -54,7 +54,8 @@ SCAN_ODB ?= $(lastword $(wildcard $(addprefix $(CHECKS_FLOW)/,3_place.odb 4_cts.
 .PHONY: checks checks-cases check-place check-place-case check-utilization check-utilization-case check-slvt \
   check-slvt-case check-cells check-cells-case check-scan check-scan-case check-reset-state \
   check-reset-state-case check-port-clock check-port-clock-case check-tag-page-size check-tag-page-size-case \
-  check-miss-entries-case check-utilization-outline-case check-floorplan-outline-case
+  check-miss-entries-case check-utilization-outline-case check-floorplan-outline-case check-reset-bound \
+  check-reset-bound-case
 
 checks: check-place check-utilization check-slvt check-cells check-scan check-reset-state check-tag-page-size
 checks-cases: check-place-case check-utilization-case check-slvt-case check-cells-case check-scan-case \
@@ -186,6 +187,27 @@ check-port-clock-case:
 	$(call expect_failure,check-port-clock-case,$(call layout_check,$(CHECKS_ROOT)/checks/port_clock_skew.tcl,\
 	  $(CHECKS_BUILD)/port_clock_case/skew.log,LIB_FILES='$(CHECK_LIBERTY)' \
 	  ODB=$(CHECKS_BUILD)/port_clock_case/late.odb SDC=$(CHECKS_FLOW)/4_cts.sdc SET_RC_TCL=$(CHECK_SET_RC)))
+
+# APB reset bound into the core clock
+# At vtu_token_eco apb_rst_n also enters a synchronizer on clk, whose wire must get one core period after the
+# input delay, as rst_n's does. The check reads the placed or final database of the level. Its bad input is the
+# level's functional constraints without that exception, under which the APB reset's 10 ns would apply.
+RESET_BOUND_ODB ?= $(CHECKS_ROOT)/build/vtu_token_eco/eco/6_final.odb
+RESET_BOUND_CASE := $(CHECKS_BUILD)/reset_bound_case
+check-reset-bound:
+	@test -f $(RESET_BOUND_ODB) || { echo "FAIL check-reset-bound: not run, there is no $(RESET_BOUND_ODB)"; exit 1; }
+	@$(call layout_check,$(CHECKS_ROOT)/checks/reset_bound.tcl,$(CHECKS_BUILD)/reset_bound/bound.log,\
+	  LIB_FILES='$(CHECK_LIBERTY)' ODB=$(RESET_BOUND_ODB) SDC=$(LEVEL_FUNC_SDC))
+
+check-reset-bound-case:
+	@test -f $(RESET_BOUND_ODB) || { echo "FAIL check-reset-bound-case: not run, there is no $(RESET_BOUND_ODB)"; exit 1; }
+	@mkdir -p $(RESET_BOUND_CASE)
+	@sed '/^# APB reset into the core clock/,/^}/d' $(LEVEL_FUNC_SDC) >$(RESET_BOUND_CASE)/vtu_func.sdc
+	@if grep -q apb_reset_core_sync $(RESET_BOUND_CASE)/vtu_func.sdc; then \
+	  echo "FAIL check-reset-bound-case: the copy of the constraints still holds the exception"; exit 1; fi
+	$(call expect_failure,check-reset-bound-case,$(call layout_check,$(CHECKS_ROOT)/checks/reset_bound.tcl,\
+	  $(RESET_BOUND_CASE)/bound.log,LIB_FILES='$(CHECK_LIBERTY)' ODB=$(RESET_BOUND_ODB) \
+	  SDC=$(RESET_BOUND_CASE)/vtu_func.sdc))
 
 # Bench files and runs of the level
 CHECK_BENCH_FILES = $(addprefix $(CHECKS_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(CHECK_DESIGN)'))['bench']['files']))"))
