@@ -28,9 +28,10 @@ README.
   and at 888 ps. The testbench measures it over 12,000 elements, from the
   result of element 4,000 to 300 cycles before the last.
 * At ``vtu_token_eco`` the wire from ``apb_rst_n`` to its synchronizer on
-  ``clk`` is bounded by one core period after its input delay. The
-  integration notes give the least time, 3.8 ns, from the end of an APB
-  reset alone to the fall of ``rst_n``.
+  ``clk`` is bounded by one core period after its input delay, and
+  ``make check-reset-bound LEVEL=vtu_token_eco`` holds the level's
+  database to that bound. The integration notes give the least time,
+  3.8 ns, from the end of an APB reset alone to the fall of ``rst_n``.
 
 Run s13 signed off every level from a clean checkout: setup at SS from
 +11.2 ps (``vtu_token_eco``) to +34.3 ps (``vtu_miss16``), hold from +4.4 ps
