@@ -1268,10 +1268,10 @@ synthesis on, so no banned cell is used and the flow's layer RC and the
 extraction of every corner carry 10% more capacitance on M1 to M7. Its outline
 is given under `Outline`_.
 
-Release 1.0's RTL files are unchanged. The derivative's build copies them and
-applies two patches, which are proved equal to the released RTL at 8
-entries. The first changes the maintenance word of a fill that bypasses the
-maintenance queue. The word takes kind, segment, vpn, ppn and permissions
+The derivative shares the RTL files of ``vtu``. Its build copies them and
+applies two patches, which are proved equal to that RTL at 8 entries. The
+first changes the maintenance word of a fill that bypasses the maintenance
+queue. The word takes kind, segment, vpn, ppn and permissions
 from the fill register, which equal the key of the entry that the fill
 matched, so that only the 2-bit page size passes the select over the entries
 after the compare. At 16 entries the word's worst end was -84.1 ps in

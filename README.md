@@ -98,9 +98,9 @@ by side (`make -j test-vtu`, or `test-vtu_miss16`, `test-vtu_1125`, `test-vtu_11
 inputs it reads, each made once: the kit update, `vtu`'s netlist and placement, and the grade's netlist. Per
 level: sign-off's lock, design, bench, coverage and mutants; the flow to placement, equivalence, early sign-off
 and the own checks, each seen to fail on a bad input; the derivatives' patch proofs; at `vtu_token_eco`, the
-bench failing on release 1.0's RTL, the reset-state and token checks, and the ECO's netlist script on `vtu`'s
-placement, proved equal to the patched RTL, with early sign-off, and failing on a renamed register, and the
-one-core-period bound on `apb_rst_n` into the token's synchronizer, failing without its exception.
+bench failing on `vtu`'s RTL without the token, the reset-state and token checks, the ECO's netlist script on
+`vtu`'s placement, proved equal to the patched RTL, with early sign-off, and failing on a renamed register, and
+the one-core-period bound on `apb_rst_n` into the token's synchronizer, failing without its exception.
 
 CI passed from a clean clone with an empty HOME, alone on a machine of 15 cores and 48 GB, in 12.3 minutes at
 commit 415d553, within its aim of 20, against 8.6 minutes at 14a791c on the same machine, before the bench's
