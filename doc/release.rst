@@ -33,7 +33,9 @@ README.
   database to that bound. The integration notes give the least time,
   3.8 ns, from the end of an APB reset alone to the fall of ``rst_n``.
 
-Run s13 signed off every level from a clean checkout: setup at SS from
+Run s13 signed off every level from a clean checkout, and run s14 rebuilt
+the release commit whole, byte for byte, and signed off every level with
+the release bars in 120 minutes: setup at SS from
 +11.2 ps (``vtu_token_eco``) to +34.3 ps (``vtu_miss16``), hold from +4.4 ps
 (``vtu_1125``), power at TT from 110.4 to 118.6 mW and static drop at most
 2.63%, the SRAM figures being estimates. The kit-update ECO changes 0.08%

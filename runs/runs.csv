@@ -80,3 +80,9 @@ s13,a7638f7 repaired RTL and constraints: vtu_token_eco,8,signoff,57823,63624,52
 s13,a7638f7 repaired RTL and constraints: vtu_miss16,16,signoff,67280,73144,52.0,54,34.3,0.0,7.6,,0,50007,s13.rst
 s13,a7638f7 repaired RTL and constraints: vtu_1125,16,signoff,68467,74175,52.2,54,31.2,0.0,4.4,,0,50016,s13.rst
 s13,a7638f7 and c6d1221's final stage: vtu_1125_compact,16,signoff,68467,74194,60.5,63,16.1,0.0,9.9,,0,43298,s13.rst
+s14,49a9466 clean-checkout release 1.5 run: frozen design,8,signoff,57807,63624,52.1,54,17.1,0.0,9.7,,0,47470,s14.rst
+s14,49a9466 clean-checkout release 1.5 run: ECO,8,signoff,57807,63624,52.1,54,12.5,0.0,10.0,,0,47470,s14.rst
+s14,49a9466 clean-checkout release 1.5 run: vtu_token_eco,8,signoff,57823,63624,52.1,54,11.2,0.0,10.0,,0,47470,s14.rst
+s14,49a9466 clean-checkout release 1.5 run: vtu_miss16,16,signoff,67280,73144,52.0,54,34.3,0.0,7.6,,0,50007,s14.rst
+s14,49a9466 clean-checkout release 1.5 run: vtu_1125,16,signoff,68467,74175,52.2,54,31.2,0.0,4.4,,0,50016,s14.rst
+s14,49a9466 clean-checkout release 1.5 run: vtu_1125_compact,16,signoff,68467,74194,60.5,63,16.1,0.0,9.9,,0,43298,s14.rst

@@ -28,38 +28,41 @@ Release 1.5 repairs the RTL and constraints of every level: a command that a sho
 unrun, the core-reset record that an APB reset erased, the sustained new-page stream at 16 entries, and the
 bound on `apb_rst_n` into the token's synchronizer. Run s13 cloned commit a7638f7 into an empty folder, laid
 out all six levels again and signed off each with SIGNOFF PASS, recording its figures; `vtu_1125_compact` was
-run again in that clone after a race in the flow's final stage (fixed in c6d1221). The release bars have not
-yet been applied to these builds, so release 1.5 is not tagged. Release 1.4 is commit 6140e19 (tag
-`release-1.4`, run s12).
+run again in that clone after a race in the flow's final stage (fixed in c6d1221). Release 1.5 is commit
+49a9466 (tag `release-1.5`): run s14 cloned it into an empty folder and ran `make signoff SIGNOFF_ARGS=--release`,
+which rebuilt all six levels in 120 minutes, printed SIGNOFF PASS with the release bars for each, passed every
+own check and view readback, and rebuilt s13's layouts byte for byte against `runs/s13.sha256`. Release 1.4 is
+commit 6140e19 (run s12).
 
 ## Targets and results
 
-SRAM paths, power and drop rest on typical-only SRAM views, so those figures are estimates. Runs: s13 at
-commit a7638f7 (c6d1221's final stage at `vtu_1125_compact`); g1 at c5598d3 and c1 at b74f0f4.
+SRAM paths, power and drop rest on typical-only SRAM views, so those figures are estimates. Runs: s14 at
+commit 49a9466, whose layouts and figures equal s13's (at a7638f7) but for the token level's mutants; g1 at
+c5598d3 and c1 at b74f0f4.
 `vtu_token_eco` is abbreviated `token`; 'as vtu' means unchanged from `vtu`.
 
 | Target (the specification's) | vtu | vtu_eco | token | vtu_miss16 | vtu_1125 | compact | Run |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| Sign-off | PASS | PASS | PASS | PASS | PASS | PASS | s13 |
-| Setup at SS, 941 ps (grades 888), 5% OCV | +17.1 ps | +12.5 ps | +11.2 ps | +34.3 ps | +31.2 ps | +16.1 ps | s13 |
-| Hold at SS and FF | +9.7 ps | +10.0 ps | +10.0 ps | +7.6 ps | +4.4 ps | +9.9 ps | s13 |
-| Port budgets at 888 ps |  |  |  |  | met | met | s13 |
-| Four elements a cycle, 4.25 G/s (grades 4.5) | 4.25 G/s | as vtu | as vtu | 4.25 G/s | 4.50 G/s | 4.50 G/s | s13 |
-| Hit latency at most 10 cycles | 8 | 8 | 8 | 8 | 8 | 8 | s13 |
-| New-page stream at a = 2, sustained, 0.9 at 16 entries | 0.500 | 0.500 | 0.500 | 0.967 | 0.967 | 0.967 | s13 |
-| Static IR drop at most 3% | 2.63% | 2.63% | 2.63% | 1.10% | 1.39% | 1.23% | s13 |
-| Power at TT, bench workload | 110.4 mW | 110.5 mW | 110.5 mW | 111.7 mW | 118.6 mW | 118.4 mW | s13 |
-| SLVT at most 25% of cells (grades aim 15%) | 2.3% | 2.3% | 2.3% | 5.3% | 3.7% | 4.1% | s13 |
-| Die area (compact at most 43,600 um2) | 47,470 um2 | as vtu | as vtu | 50,007 um2 | 50,016 um2 | 43,298 um2 | s13 |
-| Placed cells (plan 63,000; 72,000; 76,000; 73,300) | 63,624 | 67,659 routed | 67,743 routed | 73,144 | 74,175 | 74,194 | s13 |
-| No banned cell on the updated kit | 28 before | 0 | 0 | 0 | 0 | 0 | s13 |
-| ECO share under 15% of instances |  | 0.08% | 0.12% |  |  |  | s13 |
-| Two core resets before the agent's answer | open | open | closed | open | open | open | s13 |
-| DRC, LVS, routing | clean | clean | clean | clean | clean | clean | s13 |
-| Lines and branches covered 90% | 100%, 99.7% | as vtu | 100%, 99.2% | 100%, 99.7% | as miss16 | as miss16 | s13 |
-| Mutants: 85% of 30, 70% of 20 in control | 29, 20 | as vtu | 29, 19 | 29, 20 | 29, 20 | 29, 20 | s13 |
-| Scan shift through all 16 chains, flops | 15,090 | as vtu | 15,099 | 16,224 | 16,224 | 16,224 | s13 |
-| Views read back, models within 5 ps | | 2.61 ps | 2.61 ps | 2.06 ps | 2.70 ps | 1.85 ps | s13 |
+| Sign-off, release bars | PASS | PASS | PASS | PASS | PASS | PASS | s14 |
+| Setup at SS, 941 ps (grades 888), 5% OCV | +17.1 ps | +12.5 ps | +11.2 ps | +34.3 ps | +31.2 ps | +16.1 ps | s14 |
+| Hold at SS and FF | +9.7 ps | +10.0 ps | +10.0 ps | +7.6 ps | +4.4 ps | +9.9 ps | s14 |
+| Port budgets at 888 ps |  |  |  |  | met | met | s14 |
+| Four elements a cycle, 4.25 G/s (grades 4.5) | 4.25 G/s | as vtu | as vtu | 4.25 G/s | 4.50 G/s | 4.50 G/s | s14 |
+| Hit latency at most 10 cycles | 8 | 8 | 8 | 8 | 8 | 8 | s14 |
+| New-page stream at a = 2, sustained, 0.9 at 16 entries | 0.500 | 0.500 | 0.500 | 0.967 | 0.967 | 0.967 | s14 |
+| Static IR drop at most 3% | 2.63% | 2.63% | 2.63% | 1.10% | 1.39% | 1.23% | s14 |
+| Power at TT, bench workload | 110.4 mW | 110.5 mW | 110.5 mW | 111.7 mW | 118.6 mW | 118.4 mW | s14 |
+| SLVT at most 25% of cells (grades aim 15%) | 2.3% | 2.3% | 2.3% | 5.3% | 3.7% | 4.1% | s14 |
+| Die area (compact at most 43,600 um2) | 47,470 um2 | as vtu | as vtu | 50,007 um2 | 50,016 um2 | 43,298 um2 | s14 |
+| Placed cells (plan 63,000; 72,000; 76,000; 73,300) | 63,624 | 67,659 routed | 67,743 routed | 73,144 | 74,175 | 74,194 | s14 |
+| No banned cell on the updated kit | 28 before | 0 | 0 | 0 | 0 | 0 | s14 |
+| ECO share under 15% of instances |  | 0.08% | 0.12% |  |  |  | s14 |
+| Two core resets before the agent's answer | open | open | closed | open | open | open | s14 |
+| DRC, LVS, routing | clean | clean | clean | clean | clean | clean | s14 |
+| Lines and branches covered 90% | 100%, 99.7% | as vtu | 100%, 99.2% | 100%, 99.7% | as miss16 | as miss16 | s14 |
+| Mutants: 85% of 30, 70% of 20 in control | 29, 20 | as vtu | 29, 20 | 29, 20 | 29, 20 | 29, 20 | s14 |
+| Scan shift through all 16 chains, flops | 15,090 | as vtu | 15,099 | 16,224 | 16,224 | 16,224 | s14 |
+| Views read back, models within 5 ps | | 2.61 ps | 2.61 ps | 2.06 ps | 2.70 ps | 1.85 ps | s14 |
 | Placed timing within 5% at RTL freeze |  |  |  |  | +40.1 ps | -33.6 ps, one end | g1; c1 |
 
 ## What is closed and what is open
@@ -67,7 +70,7 @@ commit a7638f7 (c6d1221's final stage at `vtu_1125_compact`); g1 at c5598d3 and 
 Closed: the specification, interface, integration notes, design review and release note (`doc/`), the
 protocol models, the RTL at full size, the reference model and the testbench, constraints for the functional
 and scan-shift modes, the flow to GDS, equivalence, the own checks and hand-off views of every level, and the
-repairs of release 1.5 (run s13). The reset weakness, a second core reset before the agent's answer to the
+repairs of release 1.5 (runs s13 and s14). The reset weakness, a second core reset before the agent's answer to the
 first notice, is closed at `vtu_token_eco` and stays a stated restriction at the other levels.
 
 Open:
