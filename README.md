@@ -105,9 +105,8 @@ bench failing on `vtu`'s RTL without the token, the reset-state and token checks
 `vtu`'s placement, proved equal to the patched RTL, with early sign-off, and failing on a renamed register, and
 the one-core-period bound on `apb_rst_n` into the token's synchronizer, failing without its exception.
 
-CI passed from a clean clone with an empty HOME, alone on a machine of 15 cores and 48 GB, in 12.3 minutes at
-commit 415d553, within its aim of 20, against 8.6 minutes at 14a791c on the same machine, before the bench's
-runs grew from about 5 to 9 seconds in all.
+CI passed from a clean clone with an empty HOME, alone on a machine of 15 cores and 48 GB, in 9.7 minutes at
+commit dffda5e, within its aim of 20 (12.3 minutes at 415d553, and 8.6 at 14a791c on the same machine).
 
 | Command | What it does |
 |---|---|
